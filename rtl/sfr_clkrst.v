@@ -1,0 +1,65 @@
+// Port clock divider, test clock muxes and reset synchronizers.
+
+module sfr_clkrst (
+  input  wire clk_core,
+  input  wire rst_n,
+  input  wire test_mode,
+  input  wire spi_sck,
+  input  wire spi_cs_n,
+  output wire clk_port,
+  output wire clk_spi,
+  output wire rst_core_n,
+  output wire rst_port_n,
+  output wire rst_spi_n
+);
+
+  // CORE RESET
+  sfr_rst_sync u_core_rst_sync (
+    .clk(clk_core),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(rst_core_n)
+  );
+
+  // PORT CLOCK DIVIDER
+  reg port_divider;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_divider <= 1'b0;
+    end else begin
+      port_divider <= ~port_divider;
+    end
+  end
+
+  // The port clock is generated on this mux output, so the divider flop itself carries no clock definition
+  sfr_clkmux u_port_clkmux (
+    .clk0(port_divider),
+    .clk1(clk_core),
+    .select(test_mode),
+    .clk(clk_port)
+  );
+
+  // PORT RESET
+  sfr_rst_sync u_port_rst_sync (
+    .clk(clk_port),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(rst_port_n)
+  );
+
+  // SPI CLOCK AND RESET
+  sfr_clkmux u_spi_clkmux (
+    .clk0(spi_sck),
+    .clk1(clk_core),
+    .select(test_mode),
+    .clk(clk_spi)
+  );
+
+  wire spi_frame_rst_n;
+
+  // The SPI domain is held in reset between frames, while spi_sck is stopped
+  assign spi_frame_rst_n = rst_n & ~spi_cs_n;
+  assign rst_spi_n = test_mode ? rst_n : spi_frame_rst_n;
+
+endmodule
