@@ -7,9 +7,11 @@ module sfr_clkrst (
   input  wire spi_sck,
   input  wire spi_cs_n,
   output wire clk_port,
+  output wire port_phase,
   output wire clk_spi,
   output wire rst_core_n,
   output wire rst_port_n,
+  output wire port_ready,
   output wire rst_spi_n
 );
 
@@ -32,6 +34,19 @@ module sfr_clkrst (
     end
   end
 
+  // The core reads the port clock phase from its own copy, so that no core logic loads the clock source flop
+  reg port_phase_copy;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_phase_copy <= 1'b0;
+    end else begin
+      port_phase_copy <= ~port_phase_copy;
+    end
+  end
+
+  assign port_phase = port_phase_copy;
+
   // The port clock is generated on this mux output, so the divider flop itself carries no clock definition
   sfr_clkmux u_port_clkmux (
     .clk0(port_divider),
@@ -47,6 +62,20 @@ module sfr_clkrst (
     .test_mode(test_mode),
     .rst_n_out(rst_port_n)
   );
+
+  // The divider starts with the core, so the port reset synchronizer releases three core cycles later.
+  // Links start after eight, without sampling the reset net as data.
+  reg [3:0] port_ready_count;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_ready_count <= 4'd0;
+    end else if (!port_ready_count[3]) begin
+      port_ready_count <= port_ready_count + 4'd1;
+    end
+  end
+
+  assign port_ready = port_ready_count[3];
 
   // SPI CLOCK AND RESET
   sfr_clkmux u_spi_clkmux (

@@ -20,7 +20,13 @@ module sfr_rst_sync (
     end
   end
 
-  // In test mode the tester drives the reset straight from the pad
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // A kept cell, so synthesis cannot fold the raw reset into the release path
+  // and let the board reset reach the flops around the synchronizer.
+  sg13g2_mux2_1 u_cell (
+    .A0(stage2),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule
