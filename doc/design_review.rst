@@ -1,0 +1,188 @@
+yreka-sfr design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show with a failing case.
+A second review of the settled interface and micro-architecture followed the
+same rules. The plan and the interface carry every fix below.
+
+The last column names the check that holds each fix: a bench run (by its
+``test=`` plusarg), a property of the link protocol model or the queue pipeline
+model, or a flow run. These checks are planned, and their results are recorded
+with the runs and in the model notes, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 32 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - O1
+     - Input 0 sends a 17-word packet to output 2 in pages 10 and 11. After its
+       first word, input 1 queues a one-word packet into page 20, so the single
+       link of page 10 points to page 20. Linking page 11 then either loses the
+       second packet and leaks its page, or sends it as word 16 of the first.
+     - high
+     - The page link list chains only the pages of one packet and the free
+       list. A separate packet link list, indexed by head page, chains the
+       packets of each output queue.
+     - queue pipeline model (ownership, order), ``test=mixed`` with this
+       interleaving
+   * - O2
+     - With one-word packets both ways, every 8 words need one FCT in the
+       other direction, so each direction carries 33 N-chars per 8 words
+       (8.25 cycles a word). The figure counted FCTs as traffic and showed 8.0.
+     - high
+     - EOP and EEP twins that carry an FCT, lone FCTs only by the FCT rules,
+       and a throughput figure that counts packet N-chars alone.
+     - ``test=workload`` (``cycles_per_word``)
+   * - O3
+     - Six sources on a port with four fixed buckets leave two sources
+       unmeasured, or make a well-behaved source share a babbling one's bucket
+       and be quarantined with it.
+     - medium
+     - Buckets keyed by source, with rate and depth per port. The keying was
+       replaced by register assignment (second review 5).
+     - ``test=policer`` with more sources than buckets, one of them babbling
+   * - O4
+     - A packet of five N-chars takes two slots (16 cycles) for 10 cycles on
+       the line, 62.5% of line rate.
+     - medium
+     - None within a fully booked bus. The interface states the rate of every
+       length, and flow control throttles the link controller without loss.
+     - ``test=odd_length``
+   * - O5
+     - BIST started during traffic changes A_BIST_EN in cycles that carry a bus
+       access, which the macro forbids. Words already credited arrive and are
+       linked into pages that BIST overwrites. March C- leaves zeros, which a
+       plain code reads as valid data and as an empty routing entry.
+     - high
+     - Start refused unless every port is out of service and every queue is
+       empty, enables low one cycle each side of an A_BIST_EN change, arrivals
+       dropped and counted, check bits stored inverted, free list and queues
+       rebuilt, table invalid until rewritten, links restarted.
+     - ``test=bist``, in traffic and after quiescing
+   * - L1
+     - After rst_n_i in mid-traffic the link controller still counts up to 32
+       words outstanding while the switch starts at zero. The transmit side
+       deadlocks, or the switch grants 32 more words and one-word packets find
+       no page.
+     - high
+     - RESTART after every reset and BIST, each link down until LINK_UP
+       answers, both credit counts from zero.
+     - ``test=reset`` with a link partner that keeps its state through the
+       reset, link protocol model
+   * - L3
+     - A_DOUT of every macro has read arcs from A_CLK only and A_BIST_EN has
+       none, so case analysis on A_BIST_EN changes no path. A BIST read through
+       A_BIST_CLK is untimed and, in a timed simulation, unannotated.
+     - medium
+     - A_BIST_CLK on the leaf net of A_CLK in every wrapper, case analysis on
+       u_mbist ``active`` in mode bist, and the unannotated BIST read path
+       stated in the log of the netlist BIST simulation.
+     - sign-off timing in mode bist, ``test=bist`` on the routed netlist
+   * - L4
+     - A corrected single error in a routing entry is never written back, so a
+       second upset in the same entry years later is uncorrectable.
+     - medium
+     - A scrubber in free lookup slots writes back corrected entries and counts
+       single and double errors. An SPI write wins over a pending write-back.
+     - ``test=ecc`` (a single error injected and read back scrubbed)
+   * - B1
+     - The limits record insertion delay and skew over one level's registers,
+       not from the pad over every register and macro pin, so a tree of 3.9 ns
+       and 0.8 ns could pass.
+     - high
+     - No change to the limits. The project's clock script, run by make
+       signoff, measures both from clk_core_i over every register and macro
+       clock pin and fails above 3.5 ns or 0.6 ns.
+     - clock insertion and skew script of make signoff
+   * - B2
+     - East-west trunk branches on TopMetal1 along the spine would cross about
+       20 vertical TopMetal1 straps.
+     - high
+     - TopMetal1 only for the vertical trunk and risers in strap gaps, and
+       double-width Metal5 branches in reserved spine tracks.
+     - layer and floorplan check, routing DRC and LVS of the first full layout
+   * - B3
+     - The VSS pad offers no TopMetal2 at its core edge, so a TopMetal2 feed
+       lands on nothing and the VSS grid has no pad. The east-middle VDD pad
+       carries about 25 mA at 1.25 times the power, well above the average
+       share.
+     - medium
+     - Each pad joins on the layers it offers, VSS on TopMetal1 through sized
+       TopVia2 arrays, the landings named as supply sources, each feed sized
+       from its own pad's share.
+     - placement (unconnected supply check), sign-off grid and IR, EM script
+   * - B4
+     - The cell ceiling of 64,000 lets 96,000 cells pass the size check, and
+       TopMetal1 admits signal routing.
+     - medium
+     - No change to the ceiling, which is twice the estimate because synthesis
+       settings alone move the count by half. The planned 32,000 cells are
+       reported against the first synthesis, with TOKEN_BUCKETS set to come
+       nearest. Any non-clock net above Metal5 fails the layer check.
+     - synthesis record in runs, layer and floorplan check
+   * - B5
+     - The ring needs about 2,290 um a side before the seal ring, and a core
+       at 52% is about 1.8 mm, so a 1.9 mm core broke the rule that the die is
+       the larger of the two needs.
+     - medium
+     - Both needs derived in the plan (section Floorplan) and the larger
+       taken. With the settled state the core need sets the die.
+     - utilization figure of the layer and floorplan check at RTL freeze
+   * - second review 1
+     - A link controller with credit sends 5-N-char packets back to back. Each
+       takes two write slots (16 cycles) but arrives in 10, so the receive
+       unit has no room for a word that was already credited.
+     - high
+     - 16-word receive FIFO, credit window of 16 words, and credit returned
+       only for words that have left the FIFO.
+     - ``test=odd_length`` (no loss, no credit error), link protocol model (no
+       credited word lost)
+   * - second review 2
+     - An output without credit fills its 32-entry head FIFO with one-word
+       packets, and the next credited packet for it has no entry and is lost.
+       A long packet at the head is stopped by the page cap in mid-packet, so
+       its output waits on a packet that cannot finish.
+     - high
+     - Packet link list in place of the head FIFO, page cap applied only at
+       admission, and a page reserved for every credited word.
+     - queue pipeline model (deadlock, ownership), ``test=mixed``
+   * - second review 3
+     - Both ends of a link have used their credit while sending long packets.
+       Each holds its FCT for the next end of packet, which it cannot send
+       without credit, so neither side ever gets credit.
+     - high
+     - A pending FCT is sent alone when the sender has no word ready or no
+       credit, and after 8 words without an end marker.
+     - link protocol model (deadlock), ``test=link``
+   * - second review 4
+     - The switch is reset while a packet arrives. After LINK_UP the link
+       controller goes on with that packet's cargo, which the switch takes as
+       a new header, and the switch's half-sent packet is joined to the next
+       one at the controller.
+     - high
+     - RESTART makes the link controller end open packets both ways, and the
+       first data N-char after LINK_UP starts a packet.
+     - ``test=reset`` in mid-packet, link protocol model
+   * - second review 5
+     - With every bucket held by an active source below full, a new source
+       finds no full bucket to take, and the plan gives no rule for it.
+     - medium
+     - Buckets assigned to sources by register (BUCKET_SRC). With the policer
+       on, packets from a source without a bucket are dropped and counted, so
+       a policed port admits TOKEN_BUCKETS sources.
+     - ``test=policer``
+   * - second review 6
+     - Mode scan set scan_en_i by case analysis, so only shift paths were
+       timed. Capture paths, the SPI to core crossings included, were timed in
+       no mode.
+     - medium
+     - Mode scan sets no case on scan_en_i, so shift and capture are both
+       timed at 40 ns.
+     - sign-off timing in mode scan
