@@ -645,8 +645,10 @@ addr            name          access  reset   bits
 0x40 + 8p + k   BUCKET_SRC    RW      0x0000  [8] enable, [7:0] source address of bucket k
 ==============  ============  ======  ======  ===================================================
 
-BUCKET_SRC exists for k below TOKEN_BUCKETS, the number of buckets per port
-(4 planned, 2 to 8 accepted, set after the first synthesis). The other
+BUCKET_SRC exists for k below TOKEN_BUCKETS, the number of buckets per port.
+It is 2 in this design: 4 were planned and 2 to 8 are accepted, and the first
+synthesis put the logic above the planned 32,000 cells at every value, so the
+smallest was taken. The other
 addresses of each range read 0 and ignore writes.
 
 Fields

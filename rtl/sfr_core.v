@@ -1,7 +1,7 @@
 // Switch core: clocks and resets, four ports, route, queue manager, buffer and the register side.
 
 module sfr_core #(
-  parameter TOKEN_BUCKETS = 4
+  parameter TOKEN_BUCKETS = 2
 ) (
   input  wire        clk_core,
   input  wire        rst_n,
