@@ -1,0 +1,88 @@
+source flow/settings.tcl
+source flow/load.tcl
+
+set core [$block getCoreArea]
+set core_low [expr { double([$core xMin]) / $dbu }]
+set core_high [expr { double([$core xMax]) / $dbu }]
+set core_top [expr { double([$core yMax]) / $dbu }]
+set center [expr { ($core_low + $core_high) / 2 }]
+
+# CURRENT AND WIDTHS
+# The estimate of 30 to 80 mW gives up to 70 mA a rail, 88 mA at 1.25 times. The EM limit is 35% of
+# the LEF's DC density: 0.35 mA/um on Metal1, 0.7 on Metal2 to Metal5, 5.25 on TopMetal1 and 5.6 on
+# TopMetal2, and 0.14, 0.49 and 3.5 mA a cut on Via1 to Via4, TopVia1 and TopVia2.
+# - Ring: the nearest pad feeds up to 25 mA, so 10 um on TopMetal1 carries it at half the limit.
+# - Straps: a pair every 100 um takes a column of 1/18 of the core, 5 mA, 2.5 mA to each end.
+#   6 um is wide for EM and keeps the mesh at 0.35 and 0.24 ohm a square, about 2 mV of drop.
+# - Rails: a row draws 0.015 mA between straps of its net, 0.03 mA/um in 0.44 um of Metal1.
+# - Macro stripes: a bank macro draws up to about 10 mA, spread over at least eight 4 um stripes
+#   of Metal5 a net, 0.3 mA/um.
+
+# SUPPLY NETS
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+
+# CORE RING
+# The ring lands on the core rails of every pad, which run through the whole pad ring from the
+# supply pads. At the pads' core side VDD offers TopMetal2 and TopMetal1 and VSS only TopMetal1, so
+# VSS lands through TopVia2 arrays onto its TopMetal1 rail.
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_offset -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
+
+# RAILS
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+
+# STRAPS
+# Straps alternate between VDD and VSS every half pitch from an anchor, except where a clearance
+# asks for room.
+proc add_straps { layer low high anchor clearances } {
+  set step [expr { $::strap_pitch / 2 }]
+  set index [expr { int(ceil(($low + $::strap_width - $anchor) / $step)) }]
+  while { [set position [expr { $anchor + $index * $step }]] + $::strap_width < $high } {
+    set clear 1
+    foreach { center half_width } $clearances {
+      if { abs($position - $center) < $half_width + $::strap_width / 2 } { set clear 0 }
+    }
+    if { $clear } {
+      add_pdn_stripe -grid core -layer $layer -width $::strap_width -pitch $::strap_pitch \
+        -nets [lindex $::supply_nets [expr { $index & 1 }]] -number_of_straps 1 -extend_to_core_ring \
+        -offset [expr { $position - $low }]
+    }
+    incr index
+  }
+}
+
+# The keep-out takes no grid. The TopMetal2 pattern is anchored so that a strap runs close along
+# its south edge, and the TopMetal1 straps that it cuts end there. The TopMetal2 straps that it
+# cuts end on the last TopMetal1 straps west of it.
+set core_bottom [expr { double([$core yMin]) / $dbu }]
+set keepout_south [expr { $core_top - $keepout_size }]
+
+# TopMetal1 leaves gaps for the clock trunk up the column and for the risers to the quadrant taps,
+# which lie halfway between the column and the core's sides. Its pattern puts a VDD and a VSS strap
+# either side of the trunk, since the grid would otherwise fill the column between the macros with a
+# strap of its own.
+set trunk_clearances [list \
+  [expr { ($core_low + $center - $column_width / 2) / 2 }] [expr { $trunk_gap / 2 }] \
+  $center [expr { $trunk_gap / 2 }] \
+  [expr { ($center + $column_width / 2 + $core_high) / 2 }] [expr { $trunk_gap / 2 }]]
+add_straps TopMetal1 $core_low $core_high [expr { $center + $strap_pitch / 4 }] $trunk_clearances
+add_straps TopMetal2 $core_bottom $core_top [expr { $keepout_south - $keepout_margin - $strap_width / 2 }] {}
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# MACRO GRID
+# Metal5 stripes cross each macro's Metal4 VDD!, VDDARRAY! and VSS! pins and meet the TopMetal1
+# straps above.
+define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
+add_pdn_stripe -grid macros -layer Metal5 -width $macro_stripe_width -pitch $macro_stripe_pitch \
+  -offset [expr { $macro_stripe_pitch / 4 }]
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+
+pdngen
+
+# CHECKPOINT
+write_db $::env(OUT)/$top.odb
+write_def $::env(OUT)/$top.def

@@ -1,0 +1,119 @@
+source flow/settings.tcl
+source flow/load.tcl
+
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+proc output_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { [$iterm getNet] eq "NULL" } {
+    $iterm connect [odb::dbNet_create $::block [$inst getName]_$pin]
+  }
+  return [$iterm getNet]
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] } { lappend flops $inst }
+}
+set core [$block getCoreArea]
+set core_x [expr { ([$core xMin] + [$core xMax]) / 2.0 }]
+set core_y [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
+
+# CHAINS BY LOCATION
+# Chain i enters on link i/4's receive pad rxd[i%4]. The chains take their pads' order round the
+# ring, counter-clockwise, and the flops are cut by their angle round the core's centre into 16
+# equal wedges in the same order, so that each chain's wedge faces its own pad.
+set pi 3.14159265358979
+proc angle_of { x y } {
+  set angle [expr { atan2($y - $::core_y, $x - $::core_x) }]
+  return [expr { $angle < 0 ? $angle + 2 * $::pi : $angle }]
+}
+set pad_angles {}
+for { set chain 0 } { $chain < $scan_chains } { incr chain } {
+  set pad [$block findInst u_pad_link[expr { $chain / 4 }]_rxd_[expr { $chain % 4 }]]
+  lappend pad_angles [list $chain [angle_of {*}[center $pad]]]
+}
+set pad_angles [lsort -real -index 1 $pad_angles]
+# The wedges start halfway between the last pad and the first
+set start [expr { ([lindex $pad_angles 0 1] + [lindex $pad_angles end 1] - 2 * $pi) / 2 }]
+set by_angle {}
+foreach inst $flops {
+  lassign [center $inst] x y
+  set angle [expr { [angle_of $x $y] - $start }]
+  while { $angle >= 2 * $pi } { set angle [expr { $angle - 2 * $pi }] }
+  while { $angle < 0 } { set angle [expr { $angle + 2 * $pi }] }
+  lappend by_angle [list $inst $angle $x $y]
+}
+set by_angle [lsort -real -index 1 $by_angle]
+set total [llength $by_angle]
+set wedge 0
+foreach item $pad_angles {
+  dict set chain_flops [lindex $item 0] \
+    [lrange $by_angle [expr { $wedge * $total / $scan_chains }] [expr { ($wedge + 1) * $total / $scan_chains - 1 }]]
+  incr wedge
+}
+
+# ORDER AND STITCH
+# Each chain starts at its pad and goes on to the nearest flop left, so that its wire stays short
+set order_file [open $::env(OUT)/scan_chains.txt w]
+set stage1_ends 0
+for { set chain 0 } { $chain < $scan_chains } { incr chain } {
+  set link [expr { $chain / 4 }]
+  set bit [expr { $chain % 4 }]
+  set pad [$block findInst u_pad_link${link}_rxd_$bit]
+  set source_net [[$pad findITerm p2c] getNet]
+  set mux [$block findInst u_core.u_scan_mux$chain.u_cell]
+  set left [dict get $chain_flops $chain]
+  lassign [center $pad] x y
+  set ordered {}
+  while { [llength $left] } {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach item $left {
+      set distance [expr { abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y) }]
+      if { $distance < $best_distance } { set best $index; set best_distance $distance }
+      incr index
+    }
+    set item [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend ordered [lindex $item 0]
+    lassign [lrange $item 2 3] x y
+  }
+  # A synchronizer's first stage may not end a chain, so the last flop that is none moves to the end
+  set last [expr { [llength $ordered] - 1 }]
+  set index $last
+  while { $index > 0 && [regexp {\.stage1(\\?\[|\$|$)} [[lindex $ordered $index] getName]] } { incr index -1 }
+  if { $index < $last } {
+    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    incr stage1_ends
+  }
+  set previous $source_net
+  foreach inst $ordered {
+    set scan_in [$inst findITerm SCD]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [output_net $inst Q]
+  }
+  set scan_out [$mux findITerm A1]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if { $tie_net ne "NULL" && [$tie_net getITermCount] == 1 } {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if { [string match sg13g2_tie* [[$tie getMaster] getName]] } { odb::dbInst_destroy $tie }
+    odb::dbNet_destroy $tie_net
+  }
+  puts $order_file "chain $chain in link${link}_rxd_i\[$bit\] out link${link}_txd_o\[$bit\] length [llength $ordered]"
+  foreach inst $ordered { puts $order_file "  [$inst getName]" }
+  puts [format "chain %2d: %4d flops, link%d bit %d" $chain [llength $ordered] $link $bit]
+}
+close $order_file
+puts "chains ending on a synchronizer's first stage moved: $stage1_ends"
+
+# CHECKPOINT
+write_db $::env(OUT)/$top.odb
+write_def $::env(OUT)/$top.def
