@@ -60,6 +60,9 @@ foreach item $pad_angles {
 # Each chain starts at its pad and goes on to the nearest flop left, so that its wire stays short
 set order_file [open $::env(OUT)/scan_chains.txt w]
 set stage1_ends 0
+set spi_heads 0
+set spi_clock_mux [$block findInst u_core.u_clkrst.u_spi_clkmux.u_cell]
+set spi_clock_name [[[$spi_clock_mux findITerm X] getNet] getName]
 for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   set link [expr { $chain / 4 }]
   set bit [expr { $chain % 4 }]
@@ -83,6 +86,17 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
     lappend ordered [lindex $item 0]
     lassign [lrange $item 2 3] x y
   }
+  # The head takes SCD from a link pad, timed on the port clock in functional mode, so it must not be
+  # an SPI flop, whose clock is asynchronous to the port clock
+  set head 0
+  while { $head < [llength $ordered] - 1 && [[[[lindex $ordered $head] findITerm CLK] getNet] getName] eq $spi_clock_name } {
+    incr head
+  }
+  if { $head > 0 } {
+    set ordered [concat [list [lindex $ordered $head]] [lreplace $ordered $head $head]]
+    incr spi_heads
+  }
+
   # A synchronizer's first stage may not end a chain, so the last flop that is none moves to the end
   set last [expr { [llength $ordered] - 1 }]
   set index $last
@@ -113,6 +127,7 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
 }
 close $order_file
 puts "chains ending on a synchronizer's first stage moved: $stage1_ends"
+puts "chains starting on an SPI flop moved: $spi_heads"
 
 # CHECKPOINT
 write_db $::env(OUT)/$top.odb
