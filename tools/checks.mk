@@ -1,0 +1,92 @@
+SIMULATOR := poppy sim
+TIMERS ?= $(LAYOUT) openroad
+CHECK_STAGE ?= final
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
+CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
+SCAN_CHAINS ?= $(BUILD)/scan_stitch/scan_chains.txt
+SIGNOFF_OUT ?= $(BUILD)/signoff/yreka_sfr
+CHECKS_OUT := $(BUILD)/checks
+RESET_RTL ?= $(RTL_FILES)
+
+.PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist
+
+checks: scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist
+
+# KIT MODELS
+# The macros' functional models, and cells without their specify blocks: the simulations are zero-delay.
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+SIM_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps --threads 3 $(addprefix -v ,$(SIM_MODELS))
+NETLIST_FLAGS := -nospecify checks/layout_cells.v
+
+TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+CHECK_MODES := func scan bist
+CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CORNER_LIBS.slow_1p08V_125C := $(SLOW_LIBS)
+CORNER_LIBS.typ_1p20V_25C := $(TYP_LIBS)
+CORNER_LIBS.fast_1p32V_m40C := $(FAST_LIBS)
+
+# SCAN SHIFT
+scan-shift:
+	@mkdir -p $(CHECKS_OUT)
+	@test -r $(CHECK_NETLIST) || { echo "scan shift: FAIL, cannot read $(CHECK_NETLIST)"; exit 1; }
+	@echo "scan shift on $(CHECK_NETLIST), chains from $(SCAN_CHAINS)"
+	@$(SIMULATOR) $(SIM_FLAGS) $(NETLIST_FLAGS) --top scan_shift_tb checks/scan_shift_tb.sv $(CHECK_NETLIST) \
+	  +chains=$(SCAN_CHAINS) > $(CHECKS_OUT)/scan_shift.log 2>&1; status=$$?; \
+	grep -E "^(chain|scan shift|ERROR|FATAL)|error:" $(CHECKS_OUT)/scan_shift.log | head -40; \
+	test $$status = 0 && grep -q "^scan shift: .* passed$$" $(CHECKS_OUT)/scan_shift.log \
+	  || { echo "scan shift: FAIL, see $(CHECKS_OUT)/scan_shift.log"; exit 1; }
+
+# OUTPUTS AFTER RESET, RTL IN FOUR STATES
+reset-outputs:
+	@mkdir -p $(CHECKS_OUT)
+	@$(SIMULATOR) $(SIM_FLAGS) --top reset_outputs_tb checks/reset_outputs_tb.sv $(RESET_RTL) \
+	  > $(CHECKS_OUT)/reset_outputs.log 2>&1; status=$$?; \
+	grep -E "^(reset outputs|ERROR|FATAL)|error:" $(CHECKS_OUT)/reset_outputs.log | head -30; \
+	test $$status = 0 && grep -q "^reset outputs: .* passed$$" $(CHECKS_OUT)/reset_outputs.log \
+	  || { echo "reset outputs: FAIL, see $(CHECKS_OUT)/reset_outputs.log"; exit 1; }
+
+# CLOCK TREE
+# One session for each mode and corner, as sign-off times them, in the router's timer and in OpenROAD's,
+# which read the same parasitics up to 0.3 ns apart in insertion
+clock-tree:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; \
+	$(foreach t,$(TIMERS),$(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),\
+	log=$(CHECKS_OUT)/clock_tree.$(notdir $(firstword $(t))).$(m).$(c).log; \
+	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=flow/constraints/$(m).sdc MODE=$(m) CORNER=$(c) \
+	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef \
+	$(t) -no_splash -exit checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
+	echo "$(notdir $(firstword $(t))), $(m), $(c):"; grep -E "^(PASS|FAIL|clock|sinks|      )" $$log | grep -v "^clock tree of"; )))\
+	test $$failed = 0 || { echo "clock tree: FAIL, see $(CHECKS_OUT)/clock_tree.*.log"; exit 1; }
+
+# SUPPLY ELECTROMIGRATION
+supply-em:
+	@mkdir -p $(CHECKS_OUT)
+	@set -o pipefail; DEF=$(CHECK_DEF) LEFS="$(LEFS)" TECH_LEF=$(TECH_LEF) CURRENTS=$(SIGNOFF_OUT)/ir NETS="VDD VSS" \
+	  $(LAYOUT) -no_splash -exit checks/supply_em.tcl 2>&1 | tee $(CHECKS_OUT)/supply_em.log | grep -E "^(PASS|FAIL|VDD|VSS|supply)"
+
+# STATIC IR DROP AT 1.25 TIMES
+ir-drop:
+	@mkdir -p $(CHECKS_OUT)
+	@set -o pipefail; python3 checks/ir_drop.py $(SIGNOFF_OUT)/report.json | tee $(CHECKS_OUT)/ir_drop.log
+
+# MEMORY BIST ON THE NETLIST
+# The netlist starts from random two-state values, macros included: the table scrubber reads rows
+# that nothing has written, which would spread X through every gate after the first lookup.
+bist-netlist:
+	@mkdir -p $(CHECKS_OUT)
+	@test -r $(CHECK_NETLIST) || { echo "memory BIST: FAIL, cannot read $(CHECK_NETLIST)"; exit 1; }
+	@{ echo "memory BIST on $(CHECK_NETLIST), the bench's test=bist"; \
+	  echo "note: zero-delay simulation without SDF: no cell or wire delay is annotated, so the BIST reads"; \
+	  echo "note: through A_BIST_CLK are unannotated and their timing rests on sign-off's bist mode alone"; } \
+	  | tee $(CHECKS_OUT)/bist_netlist.log
+	@$(SIMULATOR) $(SIM_FLAGS) $(NETLIST_FLAGS) --two-state=random:1 --two-state-module $(TOP) \
+	  --top yreka_sfr_tb +incdir+tb tb/yreka_sfr_tb.sv $(CHECK_NETLIST) +test=bist +period_ns=10 \
+	  >> $(CHECKS_OUT)/bist_netlist.log 2>&1; status=$$?; \
+	grep -E "^(test |BENCH|[0-9]+ errors)|error:" $(CHECKS_OUT)/bist_netlist.log | head -30; \
+	test $$status = 0 && test "$$(grep -v '^poppy: warning' $(CHECKS_OUT)/bist_netlist.log | grep -E '^BENCH (PASS|FAIL)$$' | tail -1)" = "BENCH PASS" \
+	  || { echo "memory BIST: FAIL, see $(CHECKS_OUT)/bist_netlist.log"; exit 1; }
