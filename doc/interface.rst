@@ -352,13 +352,17 @@ Link state
 A port is healthy when its link is up and it is in service (CONTROL). The route
 unit chooses only healthy ports.
 
-- After the core reset, at the end of BIST, and when a port is put back in
-  service, its transmit side sends one RESTART and then FILL. The port is taken
-  as down, with PORT_STATUS waiting for LINK_UP, until LINK_UP arrives.
-  RESTART is sent within 32 core cycles of the event (the release of rst_n_i,
-  the end of BIST or the CONTROL write) and is not repeated. If
-  LINK_UP never comes, the host can try again by taking the port out of service
-  and putting it back.
+- After the core reset, and when a port is put back in service, its transmit
+  side sends one RESTART and then FILL. The port is taken as down, with
+  PORT_STATUS waiting for LINK_UP, until LINK_UP arrives. RESTART is sent
+  within 32 core cycles of the event (the release of rst_n_i or the CONTROL
+  write) and is not repeated. If LINK_UP never comes, the host can try again by
+  taking the port out of service and putting it back.
+- A port out of service sends no RESTART. BIST runs only with every port out
+  of service, so each link is restarted after BIST by the RESTART that its port
+  sends when it is put back in service. A port that is put back in service
+  while BIST runs sends RESTART at once and again within 32 core cycles of the
+  end of BIST.
 - On RESTART the link controller closes any packet that it had partly received
   from the switch with EEP towards its host, discards the rest of the packet it
   was sending, drops its credit state and answers LINK_UP.
@@ -386,7 +390,8 @@ Taking a port out of service (clearing its CONTROL bit):
   or as a word of its own if it has credit. With neither it sends no EEP, and
   the link controller closes the packet at the next RESTART. Then it sends FILL.
 - Its queue is discarded and each packet in it is counted in its DROPS register.
-- PORT_STATUS keeps showing the state of the lane (link up, LINK_UP awaited).
+- PORT_STATUS keeps showing the state of the lane (link up, LINK_UP awaited),
+  and LINK_UP and LINK_DOWN still change it.
 
 Receive checks
 ~~~~~~~~~~~~~~
@@ -699,8 +704,8 @@ BIST_STATUS[15] falls with the nine done bits set.
   BIST_DROPS. The transmit sides send FILL.
 - Afterwards the free list is rebuilt and every queue is empty. The routing
   table reads as invalid, since its all-zero rows decode as uncorrectable, until
-  the host rewrites it. Every link is restarted (RESTART), and a port sends a
-  second RESTART when it is put back in service.
+  the host rewrites it. The ports stay silent until they are put back in
+  service, and each then restarts its link with RESTART (see Link state).
 
 
 Scan

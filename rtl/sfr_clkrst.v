@@ -89,6 +89,12 @@ module sfr_clkrst (
 
   // The SPI domain is held in reset between frames, while spi_sck is stopped
   assign spi_frame_rst_n = rst_n & ~spi_cs_n;
-  assign rst_spi_n = test_mode ? rst_n : spi_frame_rst_n;
+  // A kept cell, so that test mode blocks CS_N from the SPI reset in timing as well as in function
+  sg13g2_mux2_1 u_spi_reset_mux (
+    .A0(spi_frame_rst_n),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(rst_spi_n)
+  );
 
 endmodule

@@ -92,6 +92,7 @@ module sfr_core #(
   wire              table_done;
   wire [9:0]        table_rdata;
   wire [3:0]        link_up;
+  wire [3:0]        lane_up;
   wire [3:0]        waiting_link;
   wire              queues_empty;
   wire              no_open_packets;
@@ -139,7 +140,7 @@ module sfr_core #(
     .inject_table_done(inject_table_done),
     .table_done(table_done),
     .table_rdata(table_rdata),
-    .link_up(link_up),
+    .link_up(lane_up),
     .waiting_link(waiting_link),
     .queues_empty(queues_empty),
     .no_open_packets(no_open_packets),
@@ -411,6 +412,7 @@ module sfr_core #(
     .credit_want(credit_want[0]),
     .credit_grant(credit_grant[0]),
     .link_up(link_up[0]),
+    .lane_up(lane_up[0]),
     .link_reset(link_reset[0]),
     .restart(restart[0]),
     .credit_received(credit_received[0]),
@@ -495,6 +497,7 @@ module sfr_core #(
     .credit_want(credit_want[1]),
     .credit_grant(credit_grant[1]),
     .link_up(link_up[1]),
+    .lane_up(lane_up[1]),
     .link_reset(link_reset[1]),
     .restart(restart[1]),
     .credit_received(credit_received[1]),
@@ -579,6 +582,7 @@ module sfr_core #(
     .credit_want(credit_want[2]),
     .credit_grant(credit_grant[2]),
     .link_up(link_up[2]),
+    .lane_up(lane_up[2]),
     .link_reset(link_reset[2]),
     .restart(restart[2]),
     .credit_received(credit_received[2]),
@@ -663,6 +667,7 @@ module sfr_core #(
     .credit_want(credit_want[3]),
     .credit_grant(credit_grant[3]),
     .link_up(link_up[3]),
+    .lane_up(lane_up[3]),
     .link_reset(link_reset[3]),
     .restart(restart[3]),
     .credit_received(credit_received[3]),

@@ -91,6 +91,8 @@ module sfr_policer #(
   assign take = matched_check & police_enable & ~quarantined & any_match & has_token;
 
   // TOKENS
+  // A bucket above a lowered DEPTH is clipped in the next cycle. Checks are at least eight cycles apart,
+  // so a take in that cycle is the same as a take just before the DEPTH write.
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (k = 0; k < TOKEN_BUCKETS; k = k + 1) begin
@@ -102,8 +104,8 @@ module sfr_policer #(
           tokens[k] <= depth;
         end else if (take && serving[k]) begin
           tokens[k] <= (refill && (tokens[k] < depth)) ? tokens[k] : tokens[k] - 8'd1;
-        end else if (refill) begin
-          tokens[k] <= (tokens[k] < depth) ? tokens[k] + 8'd1 : depth;
+        end else begin
+          tokens[k] <= (tokens[k] < depth) ? tokens[k] + {7'd0, refill} : depth;
         end
       end
     end

@@ -49,6 +49,7 @@ module sfr_port_rx #(
   input  wire                       credit_grant,
   // transmit unit of the same port
   output reg                        link_up,
+  output reg                        lane_up,
   output wire                       link_reset,
   output wire                       restart,
   output wire                       credit_received,
@@ -138,20 +139,27 @@ module sfr_port_rx #(
     if (!rst_core_n) begin
       in_service_seen <= 1'b0;
       link_up <= 1'b0;
+      lane_up <= 1'b0;
       waiting_link <= 1'b0;
     end else begin
       in_service_seen <= in_service;
-      if (restart_event) begin
+
+      // link as the datapath uses it
+      if (restart_event || service_lost || link_down_event) begin
         link_up <= 1'b0;
-        waiting_link <= 1'b1;
-      end else if (service_lost) begin
-        link_up <= 1'b0;
-        waiting_link <= 1'b0;
       end else if (link_up_event) begin
         link_up <= 1'b1;
+      end
+
+      // lane as the host sees it, kept out of service
+      if (restart_event) begin
+        lane_up <= 1'b0;
+        waiting_link <= 1'b1;
+      end else if (is_link_up) begin
+        lane_up <= 1'b1;
         waiting_link <= 1'b0;
-      end else if (link_down_event) begin
-        link_up <= 1'b0;
+      end else if (is_link_down) begin
+        lane_up <= 1'b0;
       end
     end
   end

@@ -106,6 +106,8 @@ module sfr_port_tx (
   reg        send_uncorrectable;
   reg        send_append;
   reg        eep_owed;
+  reg        packet_sent_open;  // a packet has started at the pins and its end marker has not
+  reg        close_owed;        // the port left service: end the packet at the pins
 
   // SENDER
   // One N-char is chosen in each port_phase cycle and held in tx_out for the port boundary register
@@ -117,16 +119,19 @@ module sfr_port_tx (
   reg         emit_load;        // the queue head moves into the send register
   reg         emit_finish;      // the send register empties
   reg         emit_eep;
+  reg         emit_close;
   reg         emit_advance;
 
   wire [40:0] head;
   wire        head_valid;
   wire        fct_alone_due;
+  wire        service_lost;     // no new word starts as the port leaves service
 
   assign tick = port_phase;
   assign head = entry0;
   assign head_valid = (queue_count != 2'd0);
   assign fct_alone_due = (fct_pending != 2'd0) & (~head_valid | (credit == 6'd0) | fct_wait[3]);
+  assign service_lost = link_reset & ~in_service;
 
   // N-char of a word at a position, with end markers turned into EEP or twins as needed
   function [8:0] word_nchar;
@@ -170,10 +175,17 @@ module sfr_port_tx (
     emit_load = 1'b0;
     emit_finish = 1'b0;
     emit_eep = 1'b0;
+    emit_close = 1'b0;
     emit_advance = 1'b0;
     if (restart_pending && in_service) begin
       emit = NCHAR_RESTART;
       emit_restart = 1'b1;
+    end else if (close_owed) begin
+      // EEP in the word under way, else as a word of its own with credit, else nothing
+      if (send_active || (packet_sent_open && (credit != 6'd0))) begin
+        emit = NCHAR_EEP;
+        emit_close = 1'b1;
+      end
     end else if (!link_up) begin
       emit = NCHAR_FILL;
     end else if (send_active) begin
@@ -194,7 +206,7 @@ module sfr_port_tx (
     end else if (fct_alone_due) begin
       emit = NCHAR_FCT;
       emit_fct = 1'b1;
-    end else if (head_valid && (credit != 6'd0)) begin
+    end else if (head_valid && (credit != 6'd0) && !service_lost) begin
       emit = word_nchar(head[35:0], 2'd0, head_at_end, head[39], fct_ready);
       emit_fct = head_at_end & fct_ready;
       emit_start = 1'b1;
@@ -203,6 +215,11 @@ module sfr_port_tx (
   end
 
   assign queue_pop = tick & emit_load;
+
+  // PACKET AT THE PINS
+  wire emit_end;
+
+  assign emit_end = emit_eep | emit_close | (emit_load & head_at_end) | (emit_advance & send_at_end);
 
   // STATE UPDATE
   reg [8:0] tx_out;
@@ -225,6 +242,8 @@ module sfr_port_tx (
       send_uncorrectable <= 1'b0;
       send_append <= 1'b0;
       eep_owed <= 1'b0;
+      packet_sent_open <= 1'b0;
+      close_owed <= 1'b0;
       drop_rest <= 1'b0;
       packet_open <= 1'b0;
       in_flight <= 1'b0;
@@ -250,7 +269,7 @@ module sfr_port_tx (
       read_end <= read_valid & end_found;
       buffer_single <= read_valid & single;
       buffer_double <= read_valid & double;
-      port_error <= read_valid & double;
+      port_error <= read_valid & (single | double);
       port_drop <= read_valid & end_found & ~link_up & ~drop_rest;
       if (read_valid) begin
         packet_open <= ~end_found;
@@ -292,11 +311,15 @@ module sfr_port_tx (
       end
 
       // send register
-      if (link_reset) begin
+      // Leaving service keeps the word under way for one more N-char, which closes the packet
+      if (link_reset && !service_lost) begin
         send_active <= 1'b0;
         eep_owed <= 1'b0;
       end else if (tick) begin
-        if (emit_load) begin
+        if (close_owed) begin
+          send_active <= 1'b0;
+          eep_owed <= 1'b0;
+        end else if (emit_load) begin
           send_word <= head[35:0];
           send_end <= head[38];
           send_last <= head_last;
@@ -319,8 +342,24 @@ module sfr_port_tx (
         drop_rest <= packet_open | (read_valid & ~end_found);
       end
 
-      // credit from the partner
+      // packet open at the pins
+      if (link_reset && !service_lost) begin
+        packet_sent_open <= 1'b0;
+      end else if (tick) begin
+        if (close_owed || emit_end) begin
+          packet_sent_open <= 1'b0;
+        end else if (emit_start) begin
+          packet_sent_open <= 1'b1;
+        end
+      end
       if (link_reset) begin
+        close_owed <= service_lost;
+      end else if (tick) begin
+        close_owed <= 1'b0;
+      end
+
+      // credit from the partner
+      if ((link_reset && !service_lost) || (tick && close_owed)) begin
         credit <= 6'd0;
       end else begin
         if (credit_received && (credit > 6'd24)) begin
