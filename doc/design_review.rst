@@ -72,8 +72,10 @@ with the runs and in the model notes, not here.
        deadlocks, or the switch grants 32 more words and one-word packets find
        no page.
      - high
-     - RESTART after every reset and BIST, each link down until LINK_UP
-       answers, both credit counts from zero.
+     - RESTART after every reset and on each return to service (BIST runs
+       only with every port out of service, so each link is restarted when
+       its port comes back), each link down until LINK_UP answers, both
+       credit counts from zero.
      - ``test=reset`` with a link partner that keeps its state through the
        reset, link protocol model
    * - L3
