@@ -1,0 +1,36 @@
+# CLOCK TREE
+set clock_trunk_cell sg13g2_buf_16       ;# root, spine drivers and quadrant taps
+set clock_port_cell sg13g2_buf_8          ;# root of the port clock tree beside its mux
+set clock_gate_cell sg13g2_buf_4
+set clock_delay_cell sg13g2_dlygate4sd1_1
+set clock_delay_step 0.2                  ;# about the delay cell's own at the slow corner
+set clock_trim_cell sg13g2_buf_2
+set clock_tap_tolerance 0.08              ;# half the trim buffer, between the quadrants' mean arrivals
+set clock_trunk_layer TopMetal1
+set clock_branch_layer Metal5
+set clock_ndr clock_double
+set clock_cluster_size 8                  ;# the kit's fanout limit binds clock nets too
+set clock_tree_skew 0.15                  ;# a quarter of the skew limit, the rest is left for quadrants and routing
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.6
+set port_clock_spread 0.5                 ;# boundary registers about their mean arrival
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.1                       ;# macro inputs need it at the fast corner
+set repair_max_utilization 70
+
+# GLOBAL ROUTE
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set clock_route_layers Metal2-TopMetal1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                     ;# percent below the LEF's ratios
+
+# DETAILED ROUTE
+# Decap cells break the kit's M1.b rule, so only plain fill goes into the rows.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 1
+
+# FINISH
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}   ;# spread of the kit's max and min rule sets about nominal

@@ -1,0 +1,73 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/load_corners.tcl
+
+set_dont_use $layout_dont_use
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+set_net_routing -layers $signal_layers [lmap net [$block getNets] { expr { [$net isSpecial] ? [continue] : [$net getName] } }]
+set_net_routing -layers $clock_trunk_layer clock_root
+set_net_routing -layers $clock_branch_layer-$clock_trunk_layer {clock_spine_west clock_spine_east}
+if { ![grt::have_routes_in_db] } { read_guides [file dirname $::env(IN)]/route.guide }
+
+# FILLER CELLS
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# DETAILED ROUTE
+# The clock trunk and its branches are routed first, so that they keep the strap gaps and spine tracks
+# that global routing gave them. The router's own antenna cure is left out, for the same reason as at
+# global routing. Nets into the macros have no rows near their pins, inside the halos, so what is left
+# is cured by repair on the detailed routes, with bridges, and their layers are checked below.
+set route_options [list -or_seed $route_seed -verbose 1 -skip_antennas \
+  -bottom_routing_layer Metal1 -top_routing_layer $clock_trunk_layer]
+detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options \
+  -first_nets {clock_root clock_spine_west clock_spine_east}
+
+# ANTENNAS
+set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
+for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
+  remove_fillers
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement -max_displacement $max_displacement
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options
+  set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
+  puts "antenna round $round: $antenna_nets nets left"
+}
+puts "antenna nets: $antenna_nets"
+
+# CHECKPOINT
+write_db $::env(OUT)/$top.odb
+write_def $::env(OUT)/$top.def
+
+# REPORTS
+set markers [detailed_route -check_only -output_drc $::env(OUT)/drc_check.rpt -verbose 0]
+puts "router markers: $markers"
+# Only the clock trunk may lie on TopMetal1: the routed nets are read back from the DEF.
+set top_layer_nets {}
+set def [open $::env(OUT)/$top.def]
+set in_nets 0
+while { [gets $def line] >= 0 } {
+  if { [regexp {^NETS } $line] } { set in_nets 1 }
+  if { [regexp {^END NETS} $line] } { break }
+  if { !$in_nets } { continue }
+  regexp {^\s*- (\S+)} $line -> net
+  if { [string match "* $clock_trunk_layer *" $line] } { dict set top_layer_nets $net 1 }
+}
+close $def
+puts "nets on $clock_trunk_layer: [dict keys $top_layer_nets]"
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+foreach corner {slow fast} {
+  set scene [sta::find_corner $corner]
+  puts [format "extracted, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $corner \
+    [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+    [expr { 1e9 * [sta::worst_slack_scene $scene min] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+}

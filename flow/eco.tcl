@@ -1,0 +1,101 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/load_corners.tcl
+
+set_dont_use $layout_dont_use
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+
+# PARASITICS BY CORNER
+# The kit's extraction rules are nominal. Each corner reads the same extraction with the capacitance
+# spread of the kit's max and min rule sets.
+proc read_corner_parasitics { folder } {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $folder/nominal.spef
+  set source [open $folder/nominal.spef]
+  set text [read $source]
+  close $source
+  dict for { corner scale } $::corner_capacitance {
+    set spef [open $folder/$corner.spef w]
+    puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $spef
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}
+proc report_slack { title } {
+  set failing 0
+  foreach corner {slow fast} {
+    set scene [sta::find_corner $corner]
+    set setup [expr { 1e9 * [sta::worst_slack_scene $scene max] }]
+    set hold [expr { 1e9 * [sta::worst_slack_scene $scene min] }]
+    puts [format "%s, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $title $corner \
+      $setup [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+      $hold [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+    if { $setup < 0 || $hold < 0 } { set failing 1 }
+  }
+  return $failing
+}
+# Pads and ports are left out: the board's 10 pF lies beyond the output pads' own Liberty limits, and
+# the board drives the input pads. Antenna diodes do not count towards fanout.
+proc limit_violations { file } {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set count 0
+  set report [open $file]
+  while { [gets $report line] >= 0 } {
+    if { [string match "max fanout*" $line] } { set fanout 1 }
+    if { [string match "max slew*" $line] || [string match "max capacitance*" $line] } { set fanout 0 }
+    set pin [lindex $line 0]
+    if { ![string match *VIOLATED* $line] || ![string match */* $pin] || [string match u_pad_* $pin] } { continue }
+    if { $fanout } {
+      set loads 0
+      foreach iterm [[[$::block findITerm $pin] getNet] getITerms] {
+        if { ![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode } { incr loads }
+      }
+      if { $loads <= [lindex $line 1] } { continue }
+    }
+    incr count
+  }
+  close $report
+  return $count
+}
+
+read_corner_parasitics $::env(OUT)
+set failing [report_slack "routed"]
+set limits [limit_violations $::env(OUT)/electrical_routed.rpt]
+puts "slew, capacitance and fanout violations: $limits"
+
+# REPAIR ON THE ROUTED DESIGN
+# What still fails at either corner is mended on the corner parasitics, and the router then joins the
+# changed cells. The fill cells give way and come back.
+proc route_changes {} {
+  detailed_route -output_drc $::env(OUT)/drc.rpt -or_seed $::route_seed -verbose 1 -skip_antennas \
+    -bottom_routing_layer Metal1 -top_routing_layer $::clock_trunk_layer
+}
+for { set round 1 } { ($failing || $limits) && $round <= 2 } { incr round } {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental
+  route_changes
+  set antenna_nets [check_antennas]
+  if { $antenna_nets > 0 } {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement -max_displacement $max_displacement
+    route_changes
+  }
+  filler_placement $filler_cells
+  global_connect
+  read_corner_parasitics $::env(OUT)
+  set failing [report_slack "round $round"]
+  set limits [limit_violations $::env(OUT)/electrical.rpt]
+  puts "slew, capacitance and fanout violations: $limits"
+}
+
+# CHECKPOINT
+write_db $::env(OUT)/$top.odb
+write_def $::env(OUT)/$top.def

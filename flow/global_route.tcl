@@ -1,0 +1,75 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/load_corners.tcl
+
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layers $clock_wire_layers
+set_dont_use $layout_dont_use
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc report_slack { title } {
+  foreach corner {slow fast} {
+    set scene [sta::find_corner $corner]
+    puts [format "%s, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $title $corner \
+      [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+      [expr { 1e9 * [sta::worst_slack_scene $scene min] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+  }
+}
+
+# LAYERS
+# Signals keep to Metal2 to Metal5. The trunk from the root buffer to the spine climbs on TopMetal1
+# alone, and the two spine branches take Metal5 along the spine and TopMetal1 in the strap gaps to the
+# taps. No other net reaches TopMetal1.
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+foreach { layer adjustment } $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_net_routing -layers $signal_layers [lmap net [$block getNets] { expr { [$net isSpecial] ? [continue] : [$net getName] } }]
+set_net_routing -layers $clock_trunk_layer clock_root
+set_net_routing -layers $clock_branch_layer-$clock_trunk_layer {clock_spine_west clock_spine_east}
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, with the congestion report beside the log.
+global_route -congestion_report_file $::env(OUT)/congestion.rpt -guide_file $::env(OUT)/route.guide -verbose
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# REPAIR ON ROUTES
+repair_design -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement -max_displacement $max_displacement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+# ANTENNAS
+# Diodes alone, while the rows still have room. Bridges would climb above the wire, which takes
+# Metal5 nets onto TopMetal1.
+repair_antennas $antenna_diode -diode_only -ratio_margin $antenna_margin
+detailed_placement -max_displacement $max_displacement
+check_placement
+global_connect
+puts "antenna nets on global routes: [check_antennas]"
+
+# CHECKPOINT
+write_guides $::env(OUT)/route.guide
+write_db $::env(OUT)/$top.odb
+write_def $::env(OUT)/$top.def
+
+# REPORTS
+set reports $::env(OUT)
+estimate_parasitics -global_routing
+report_slack "checkpoint"
+report_design_area
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 > $reports/hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+foreach net {clock_root clock_spine_west clock_spine_east} {
+  catch { puts "$net: [grt::route_layer_lengths [$block findNet $net]]" }
+}
