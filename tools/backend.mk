@@ -1,0 +1,86 @@
+PYTHON_EXE ?= /opt/eda/bin/python
+KLAYOUT := klayout
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+BACKEND_INPUT ?= $(BUILD)/place/$(TOP).odb
+BACKEND_SCRIPTS := flow/settings.tcl flow/backend_settings.tcl flow/load_corners.tcl
+MODE_SDC := flow/constraints/func.sdc flow/constraints/scan.sdc flow/constraints/bist.sdc
+CORNERS := slow fast
+
+GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	$(KIT_FLOW)/gds/bondpad_70x70.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
+.PHONY: cts route final views
+
+# BACK-END STAGES
+# As the layout stages, with both corners' Liberty and the kit's folders in the environment.
+define backend_stage
+$(BUILD)/$(1)/inputs.sha: FORCE $(2)
+	@$(SIGNATURE) $$@ flow/$(1).tcl $(BACKEND_SCRIPTS) $(2) $(SDC_FILE) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	@mkdir -p $$(@D)
+	@start=$$$$(date +%s%N); \
+	IN=$(2) OUT=$$(@D) SDC_FILE=$(SDC_FILE) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $$(@D)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -30 $$(@D)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" | tee $$(@D)/runtime.txt
+endef
+
+$(eval $(call backend_stage,cts,$(BACKEND_INPUT)))
+$(eval $(call backend_stage,cts_repair,$(BUILD)/cts/$(TOP).odb))
+$(eval $(call backend_stage,global_route,$(BUILD)/cts_repair/$(TOP).odb))
+$(eval $(call backend_stage,detail_route,$(BUILD)/global_route/$(TOP).odb))
+$(eval $(call backend_stage,eco,$(BUILD)/detail_route/$(TOP).odb))
+$(eval $(call backend_stage,final,$(BUILD)/eco/$(TOP).odb))
+
+cts: $(BUILD)/cts_repair/$(TOP).odb
+route: $(BUILD)/detail_route/$(TOP).png
+final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+
+# PICTURES
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb flow/image.tcl
+	@IN=$(BUILD)/$*/$(TOP).def LEFS="$(LEFS)" OUT=$@ QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -no_splash -exit flow/image.tcl > $(BUILD)/$*/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
+
+# GDS
+# Metal fill in tiles and the merge of the kit's layouts run in KLayout, the seal ring from the kit's
+# own script.
+$(BUILD)/final/sealring.gds: $(BUILD)/final/$(TOP).odb
+	@die=$$(cat $(BUILD)/final/die.txt); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) $(KLAYOUT) -n sg13g2 -zz \
+	  -rd width=$${die% *} -rd height=$${die#* } -rd output=$@ \
+	  -r $(KIT_TECH)/tech/scripts/sealring.py > $(BUILD)/final/sealring.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/sealring.log; exit 1; }
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb $(BUILD)/final/sealring.gds flow/gds_merge.py
+	@start=$$(date +%s%N); \
+	DEF=$(BUILD)/final/$(TOP).def LEFS="$(LEFS)" GDS_FILES="$(GDS_FILES)" SEAL=$(BUILD)/final/sealring.gds \
+	KEEPOUT="$$(cat $(BUILD)/final/keepout.txt)" \
+	MAP=$(KIT_TECH)/tech/sg13g2.map TOP=$(TOP) OUT=$@ \
+	$(PYTHON_EXE) flow/gds_merge.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }; \
+	echo "gds $$(( ($$(date +%s%N) - start) / 1000000 )) ms" | tee $(BUILD)/final/runtime_gds.txt
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, because with both corners loaded the fast
+# view takes the slow clock-to-output.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc \
+	$(foreach c,$(CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/final/$(TOP).odb flow/views.tcl
+	@mkdir -p $(@D)
+	@IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP)_$*.spef CORNER=$* VIEW=corner OUT=$(@D) \
+	SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(BUILD)/final/$(TOP).odb flow/views.tcl
+	@mkdir -p $(@D)
+	@IN=$(BUILD)/final/$(TOP).odb VIEW=design OUT=$(@D) SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_design.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/views_design.log; exit 1; }
