@@ -3,18 +3,18 @@ First synthesis and the bucket count
 
 We synthesized the complete RTL at the slow corner (1.08 V, 125 C) with the flow's
 synthesis script, register keep policy on and clock gates kept, and counted the
-cells of the netlist. The count includes the 96 pads and nine macros; logic cells
-are the rest.
+cells of the netlist. The count includes the 96 pads and nine macros. Logic cells
+leave out pads, macros, buffers and ties, as the size check counts them.
 
-===============  ========  ===========  ======================================
-TOKEN_BUCKETS    cells     logic cells  run
-===============  ========  ===========  ======================================
-4 (planned)      36,739    36,634       first synthesis of the full RTL
-2                35,555    35,450       the same RTL with two buckets per port
-===============  ========  ===========  ======================================
+===============  ========  ===========  ======  ===========  ======================================
+TOKEN_BUCKETS    cells     logic cells  flops   clock gates  run
+===============  ========  ===========  ======  ===========  ======================================
+4 (planned)      36,739    34,250       11,464  709          first synthesis of the full RTL
+2                35,555    33,538       11,316  709          the same RTL with two buckets per port
+===============  ========  ===========  ======  ===========  ======================================
 
-Each bucket costs about 150 cells per port, so no legal value (2 to 8) reaches the
-planned 32,000 logic cells. We set TOKEN_BUCKETS to 2, the value nearest the plan.
+Each bucket costs about 90 logic cells per port, so no legal value (2 to 8) reaches
+the planned 32,000 logic cells. We set TOKEN_BUCKETS to 2, the value nearest the plan.
 The count stays below the ceiling of 64,000 cells in the limits.
 
 Where the cells go

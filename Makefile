@@ -1,0 +1,46 @@
+BUILD ?= build
+CONFIG := signoff/yreka_sfr.toml
+SHELL := /bin/bash
+
+.PHONY: all ci bench early layout-check model signoff views picture clean
+
+all: place
+
+include tools/flow.mk
+include tools/backend.mk
+include tools/eqcheck.mk
+include tools/checks.mk
+
+# CONTINUOUS INTEGRATION
+ci: bench place early layout-check eqcheck
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+layout-check: place
+	set -o pipefail; DEF=$(BUILD)/place/$(TOP).def LEFS="$(LEFS)" \
+	  openroad -exit -no_init -no_splash -threads 4 flow/check_layout.tcl | tee $(BUILD)/place/check_layout.log
+
+# README PICTURE
+# Generated: a reduced copy of the layout stage's own image
+picture: $(BUILD)/place/$(TOP).png
+	convert $< -resize 600x600 -strip doc/images/$(TOP).png
+
+# PROTOCOL MODELS, OUTSIDE CI
+model:
+	$(MAKE) -C model
+
+# FULL SIGN-OFF, OUTSIDE CI
+# The sign-off command runs first, since the supply and IR checks read its current files and figures.
+# Both always run, and the target fails if either did.
+signoff: final views
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/yreka_sfr || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/*
