@@ -436,6 +436,10 @@ when that output has no credit (see Buffer). With MAX_LEN at its default of 256
 words, a packet holds at most 16 pages. A larger MAX_LEN lets one blocked output
 hold more of the shared buffer.
 
+MAX_LEN must stay below 3,800 words. Above that, two long packets queued to one
+output can take every free page while the first of them still waits for credit
+to finish, and the output locks (a counterexample of the protocol models).
+
 Routing
 ~~~~~~~
 

@@ -663,8 +663,32 @@ requests collide.
   while its output has credit).
 
 What the models found, what their writer had to decide, their sizes and what
-they leave out are recorded in the model notes. Each counterexample becomes a
-bench test.
+they leave out are recorded in the model notes. Their rules and where the RTL
+stands against each:
+
+=========================================  ======================================
+rule from a counterexample                 in the RTL
+=========================================  ======================================
+every credited word that leaves the        yes: dropped words return their credit
+receive FIFO returns its credit, written   and release their reservation
+or discarded
+a transmit unit frees a page only in its   yes: frees in the read slot, following
+own read slot, so frees and allocations    the link or after the end marker
+never meet and no bypass is needed
+a word that fills a page keeps a page for  yes: each input keeps one spare page
+an EEP word if its packet is cut           reserved for that EEP word
+an input writing its output's first        no, open: the grant needs 8 free pages
+packet is granted credit at 8 free pages,  for every input. The lock needs a
+every other input at 16                    packet behind the first one longer
+                                           than about 3,800 words, so MAX_LEN
+                                           must stay below 3,800 until it is built
+the partner sends LINK_UP only to answer   no, open: the switch sends RESTART
+RESTART, and the switch waits a quiet      once, without a quiet time, and takes
+time before each RESTART                   any LINK_UP as an answer
+=========================================  ======================================
+
+The bench cases for the two open rules are listed in the model notes and are not
+yet in the testbench.
 
 
 RTL freeze
