@@ -18,6 +18,7 @@ set port_clock_spread 0.5                 ;# boundary registers about their mean
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.1                       ;# macro inputs need it at the fast corner
+set slew_margin 10                        ;# percent under the Liberty limit, which sign-off extraction reaches at the macro data inputs
 set repair_max_utilization 70
 
 # GLOBAL ROUTE

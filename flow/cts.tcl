@@ -54,12 +54,15 @@ set riser_west [strap_gap [expr { ($core_west + $center_x - $column_width / 2) /
 set riser_east [strap_gap [expr { ($center_x + $column_width / 2 + $core_east) / 2 }]]
 
 # CORE CLOCK SINKS
-# Every load of the pad's net (registers, clock gates, macros and the test clock muxes) is served by
-# the tap of its quadrant.
+# Every load of the pad's net (registers, clock gates, macros) is served by the tap of its quadrant.
+# The port and SPI clock muxes, which pass clk_core to their own trees in test mode, are joined
+# further up below, so that their trees' insertion does not add to a whole core tree's.
 set pad_net [[$block findITerm u_pad_clk_core/p2c] getNet]
+set test_clock_muxes {u_core.u_clkrst.u_port_clkmux.u_cell u_core.u_clkrst.u_spi_clkmux.u_cell}
 set quadrant_sinks [dict create south_west {} north_west {} south_east {} north_east {}]
 foreach iterm [$pad_net getITerms] {
   if { [$iterm isOutputSignal] } { continue }
+  if { [[$iterm getInst] getName] in $test_clock_muxes } { continue }
   lassign [center [$iterm getInst]] x y
   set quadrant [expr { $y < $center_y ? "south" : "north" }]_[expr { $x < $center_x ? "west" : "east" }]
   dict lappend quadrant_sinks $quadrant $iterm
@@ -94,9 +97,10 @@ dict for { quadrant iterms } $quadrant_sinks {
 # TRUNK
 # The pad drives one root buffer at the core's south edge. Its TopMetal1 trunk climbs the column to
 # two spine drivers at the centre, whose branches run east and west along the spine on Metal5 and
-# turn onto TopMetal1 risers to the four quadrant taps.
+# turn onto TopMetal1 risers to the four quadrant taps. Each buffer drives a net of the given name and
+# is itself named after it with _buffer, since a netlist may not give a cell and a net one name.
 proc add_buffer { name master x y input } {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
   set width [microns [[$inst getMaster] getWidth]]
   $inst setLocation [database_units [expr { $x - $width / 2 }]] [database_units $y]
   $inst setPlacementStatus PLACED
@@ -145,8 +149,9 @@ foreach iterm $port_loads { $iterm connect $port_tree }
 
 # Cells put in by hand keep their size and place
 detailed_placement
-foreach name {clock_root clock_spine_west clock_spine_east clock_tap_south_west clock_tap_north_west \
+foreach net {clock_root clock_spine_west clock_spine_east clock_tap_south_west clock_tap_north_west \
     clock_tap_south_east clock_tap_north_east clock_port_root} {
+  set name ${net}_buffer
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   set_dont_touch $name
@@ -159,7 +164,9 @@ set_dont_touch [$port_net getName]
 # CLOCK GATE OUTPUTS
 # A gate drives up to a few dozen registers, and the kit has it in one size only, so every gate output gets
 # buffers of its own, one for each group of up to eight registers taken in order along the wider
-# side of their spread. The tree builder then balances the gated branches with their buffers.
+# side of their spread. The gate itself moves to the middle of its registers, because placement put
+# some gates by their enable logic, hundreds of microns away, where the gate's weak output then took
+# most of a nanosecond. The tree builder balances the gated branches with their buffers.
 set gate_buffers 0
 foreach gate [$block getInsts] {
   if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" } { continue }
@@ -174,13 +181,16 @@ foreach gate [$block getInsts] {
   set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
   set loads [lsort -real -index $axis $loads]
+  set width [microns [[$gate getMaster] getWidth]]
+  $gate setLocation [database_units [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2 }]] \
+    [database_units [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
   set groups [expr { ([llength $loads] + $clock_cluster_size - 1) / $clock_cluster_size }]
   for { set group 0 } { $group < $groups } { incr group } {
     set members [lrange $loads [expr { $group * [llength $loads] / $groups }] [expr { ($group + 1) * [llength $loads] / $groups - 1 }]]
     set x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
     set y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
     foreach member $members { [lindex $member 0] disconnect }
-    set net [add_buffer clock_gate_buffer_$gate_buffers $clock_gate_cell $x $y $gate_net]
+    set net [add_buffer clock_gate_$gate_buffers $clock_gate_cell $x $y $gate_net]
     foreach member $members { [lindex $member 0] connect $net }
     incr gate_buffers
   }
@@ -197,6 +207,16 @@ clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] -sink_clu
   -max_skew $clock_tree_skew -apply_ndr none
 detailed_placement
 
+# SPI CLOCK IN TEST MODE
+# The SPI tree below its mux is about a third as deep as the core tree, so in test mode its mux takes
+# clk_core from the tap of its quadrant, which brings the SPI registers within the core's spread.
+set spi_pin [[$block findInst u_core.u_clkrst.u_spi_clkmux.u_cell] findITerm A1]
+lassign [center [$spi_pin getInst]] x y
+set spi_tap clock_tap_[expr { $y < $center_y ? "south" : "north" }]_[expr { $x < $center_x ? "west" : "east" }]
+$spi_pin disconnect
+$spi_pin connect [$block findNet $spi_tap]
+puts "SPI clock mux on $spi_tap"
+
 # TAP BALANCE
 # The four quadrant trees are built one by one, and their latencies differ with the size of their
 # quadrant. Delay cells beside the earlier taps bring each quadrant's mean arrival to the latest one,
@@ -210,22 +230,30 @@ proc mean_arrival { tap } {
 estimate_parasitics -placement
 set target [tcl::mathfunc::max {*}[lmap tap $taps { mean_arrival $tap }]]
 foreach tap $taps {
-  set inst [$block findInst $tap]
+  set inst [$block findInst ${tap}_buffer]
   set branch [[$inst findITerm A] getNet]
-  unset_dont_touch [list $tap [$branch getName]]
+  unset_dont_touch [list ${tap}_buffer [$branch getName]]
   lassign [center $inst] x y
   set cells 0
   while { [set deficit [expr { $target - [mean_arrival $tap] }]] > $clock_tap_tolerance && $cells < 8 } {
     set cell [expr { $deficit > $clock_delay_step ? $clock_delay_cell : $clock_trim_cell }]
-    set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
-      -location [list $x [expr { $y + ($cells + 1) * 4.0 }]] -buffer_name ${tap}_delay -net_name ${tap}_delay]
+    set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins ${tap}_buffer/A] \
+      -location [list $x [expr { $y + ($cells + 1) * 4.0 }]] -buffer_name ${tap}_delay -net_name ${tap}_delayed]
     set_dont_touch [get_full_name $delay]
     incr cells
     estimate_parasitics -placement
   }
-  set_dont_touch [list $tap [$branch getName]]
+  set_dont_touch [list ${tap}_buffer [$branch getName]]
   puts [format "%s: %d delay cells, mean arrival %.3f ns against %.3f" $tap $cells [mean_arrival $tap] $target]
 }
+
+# PORT CLOCK IN TEST MODE
+# Straight from the pad's net the port registers see clk_core about a delay cell ahead of the core
+# registers' earliest arrival, so a delay cell beside the mux feeds its clk_core input.
+lassign [center $port_mux] x y
+set delay [insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins u_core.u_clkrst.u_port_clkmux.u_cell/A1] \
+  -location [list $x [expr { $y + $row_height }]] -buffer_name clock_port_scan_delay -net_name clock_port_scan]
+set_dont_touch [get_full_name $delay]
 detailed_placement
 check_placement
 

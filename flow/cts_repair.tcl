@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc report_slack { title } {
-  foreach corner {slow fast} {
+  foreach corner {slow fast scan_slow scan_fast} {
     set scene [sta::find_corner $corner]
     puts [format "%s, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $title $corner \
       [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
@@ -30,7 +30,7 @@ report_slack "after the tree"
 # DESIGN RULES
 # The scan enable and test mode ports are held by case analysis in this mode, and get their buffer
 # trees only when asked.
-repair_design -case_ports -max_utilization $repair_max_utilization
+repair_design -case_ports -slew_margin $slew_margin -max_utilization $repair_max_utilization
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization

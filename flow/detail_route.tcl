@@ -65,7 +65,7 @@ while { [gets $def line] >= 0 } {
 close $def
 puts "nets on $clock_trunk_layer: [dict keys $top_layer_nets]"
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-foreach corner {slow fast} {
+foreach corner {slow fast scan_slow scan_fast} {
   set scene [sta::find_corner $corner]
   puts [format "extracted, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $corner \
     [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \

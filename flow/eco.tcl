@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 # PARASITICS BY CORNER
 # The kit's extraction rules are nominal. Each corner reads the same extraction with the capacitance
-# spread of the kit's max and min rule sets.
+# spread of the kit's max and min rule sets, in both modes.
 proc read_corner_parasitics { folder } {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $folder/nominal.spef
@@ -23,11 +23,12 @@ proc read_corner_parasitics { folder } {
     puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $spef
     read_spef -corner $corner $folder/$corner.spef
+    read_spef -corner scan_$corner $folder/$corner.spef
   }
 }
 proc report_slack { title } {
   set failing 0
-  foreach corner {slow fast} {
+  foreach corner {slow fast scan_slow scan_fast} {
     set scene [sta::find_corner $corner]
     set setup [expr { 1e9 * [sta::worst_slack_scene $scene max] }]
     set hold [expr { 1e9 * [sta::worst_slack_scene $scene min] }]
@@ -77,6 +78,7 @@ proc route_changes {} {
 for { set round 1 } { ($failing || $limits) && $round <= 2 } { incr round } {
   remove_fillers
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin -max_utilization $repair_max_utilization
   repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
   detailed_placement -max_displacement $max_displacement

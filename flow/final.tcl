@@ -38,7 +38,7 @@ close $keepout_file
 
 # PARASITICS BY CORNER
 # The kit's extraction rules are nominal. Each corner reads the same extraction with the capacitance
-# spread of the kit's max and min rule sets.
+# spread of the kit's max and min rule sets, in both modes.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports/$top.spef
 set source [open $reports/$top.spef]
@@ -49,10 +49,11 @@ dict for { corner scale } $corner_capacitance {
   puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
   close $spef
   read_spef -corner $corner $reports/${top}_$corner.spef
+  read_spef -corner scan_$corner $reports/${top}_$corner.spef
 }
 
 # TIMING
-foreach corner {slow fast} {
+foreach corner {slow fast scan_slow scan_fast} {
   set scene [sta::find_corner $corner]
   puts [format "final, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $corner \
     [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \

@@ -81,19 +81,22 @@ chip_area = inside_seal.area()
 
 # FILL
 # Fill keeps a clearance from the layer's own shapes and goes on the kit's filler datatype 22, as shapes
-# in the top cell itself. Squares on a regular pitch serve the top metals and the front end.
+# in the top cell itself. Each pass places whole tiles of one size on a fixed grid, only where a tile and
+# the given margin around it fit in full, so every fill shape keeps the kit's minimum filler width and
+# the space of its pitch. What a pass leaves free, short of that space around its tiles, goes to the
+# next, smaller one.
 def place_fill(name, free, shapes, passes):
     holder = layout.create_cell(f"fill_{name}_holder")
-    for index, (square, pitch) in enumerate(passes):
-        size = int(square * 1000)
-        step = int(pitch * 1000)
-        offset = (step - size) // 2
+    for index, (width, height, pitch_x, pitch_y, margin) in enumerate(passes):
+        size_x, size_y = int(width * 1000), int(height * 1000)
+        step_x, step_y = int(pitch_x * 1000), int(pitch_y * 1000)
         pattern = layout.create_cell(f"fill_{name}_{index}")
         for number, x, y in shapes:
-            pattern.shapes(layer(number, 22)).insert(db.Box(offset + x, offset + y, offset + x + size, offset + y + size))
+            pattern.shapes(layer(number, 22)).insert(db.Box(x, y, x + size_x, y + size_y))
         remaining = db.Region()
-        holder.fill_region(free, pattern.cell_index(), db.Box(0, 0, step, step), db.Point(0, 0), remaining,
-                           db.Vector(0, 0), None)
+        holder.fill_region(free, pattern.cell_index(), pattern.bbox().enlarged(int(margin * 1000)),
+                           db.Vector(step_x, 0), db.Vector(0, step_y), db.Point(0, 0), remaining,
+                           db.Vector(step_x - size_x, step_y - size_y), None, db.Box())
         free = remaining
     # Flattening prunes the pattern cells too
     holder.flatten(True)
@@ -106,48 +109,36 @@ def place_fill(name, free, shapes, passes):
     return counts
 
 
-# Lower metals are filled by cutting the free area into bars along the layer's routing direction, two
-# microns apart and broken every few microns, so that fill follows the gaps between wires. Pieces
-# narrower or smaller than the layer allows are dropped.
-def grating(area, bar, pitch, length, gap, vertical):
-    bars = db.Region()
-    frame = area.bbox()
-    along = int(length * 1000)
-    across = int(bar * 1000)
-    step = int(pitch * 1000)
-    space = int(gap * 1000)
-    # Bars start on a 10 nm grid, so that every edge they give lies on the manufacturing grid
-    first_u = ((frame.left if vertical else frame.bottom) // 10) * 10
-    first_v = ((frame.bottom if vertical else frame.left) // 10) * 10
-    for u in range(first_u, frame.right if vertical else frame.top, step):
-        for v in range(first_v, frame.top if vertical else frame.right, along + space):
-            bars.insert(db.Box(u, v, u + across, v + along) if vertical else db.Box(v, u, v + along, u + across))
-    return bars
-
-
+# Lower metals take bars 4 um long along the layer's routing direction, 0.6 um apart on every side,
+# then bars of the kit's minimum filler width of 1 um in narrower gaps, then squares of both widths in
+# what the bars leave. Bar widths are chosen for each layer's drawn density, within 35% to 60% in all.
 def fill_metal(name, number, clearance, blocked, bar=None, vertical=False, square=None):
     drawn = region(number, 0)
     free = ((inside_seal - keepout - blocked).merged() - drawn.sized(int(clearance * 1000))).flatten()
     if bar:
-        # Only whole rectangles are kept: pieces cut by the clearance's slanted corners are dropped
-        pieces = (free & grating(free, bar, 2.0, 4.0, 0.6, vertical)).rectangles()
-        pieces = pieces.with_bbox_min(300, None, False).with_area(200000, None, False)
-        top.shapes(layer(number, 22)).insert(pieces)
-        count, area = pieces.count(), pieces.area()
+        passes = []
+        for width in sorted({bar, 1.0}, reverse=True):
+            pitch = width + 0.6
+            passes.append((width, 4.0, pitch, 4.6, 0.0) if vertical else (4.0, width, 4.6, pitch, 0.0))
+        for width in sorted({bar, 1.0}, reverse=True):
+            passes.append((width, width, width + 0.6, width + 0.6, 0.0))
+        count, area = place_fill(name, free, [(number, 0, 0)], passes)[number]
     else:
-        count, area = place_fill(name, free, [(number, 0, 0)], [square])[number]
+        size, pitch = square
+        count, area = place_fill(name, free, [(number, 0, 0)], [(size, size, pitch, pitch, (pitch - size) / 2)])[number]
     drawn_area = (drawn & inside_seal).area()
     print(f"{name}: {count} fill shapes, {100.0 * drawn_area / chip_area:.1f}% drawn, "
           f"{100.0 * (drawn_area + area) / chip_area:.1f}% with fill, {time.time() - started:.0f} s")
 
 
-# Macros hold their own Metal1 to Metal4, and Metal5 over them carries only the grid's stripes. Bar
-# widths are chosen for each layer's drawn density, within 35% to 60% in all.
+# Macros hold their own Metal1 to Metal4, and Metal5 over them carries only the grid's stripes. Metal2,
+# the emptiest layer, keeps 0.3 um from its wires, still over the kit's 0.24 um for wide metal, to
+# reach the global minimum density of 35%.
 lower_blocked = pads + macros.sized(2000)
 fill_metal("Metal1", 8, 0.45, lower_blocked, bar=1.2)
-fill_metal("Metal2", 10, 0.45, lower_blocked, bar=1.4, vertical=True)
-fill_metal("Metal3", 30, 0.45, lower_blocked, bar=0.8)
-fill_metal("Metal4", 50, 0.45, lower_blocked, bar=0.8, vertical=True)
+fill_metal("Metal2", 10, 0.3, lower_blocked, bar=1.4, vertical=True)
+fill_metal("Metal3", 30, 0.45, lower_blocked, bar=1.0)
+fill_metal("Metal4", 50, 0.45, lower_blocked, bar=1.0, vertical=True)
 fill_metal("Metal5", 67, 0.45, pads, bar=1.0)
 fill_metal("TopMetal1", 126, 3.2, pads, square=(8.0, 11.5))
 fill_metal("TopMetal2", 134, 3.2, pads, square=(8.0, 11.5))
@@ -156,7 +147,7 @@ fill_metal("TopMetal2", 134, 3.2, pads, square=(8.0, 11.5))
 # the channels, so the outlines of cells, pads and macros keep them clear of every front-end layer.
 # The two alternate on a diagonal, 1.2 um apart.
 front_free = (inside_seal - keepout - pads - macros.sized(3000) - cells.sized(1200)).merged()
-counts = place_fill("front", front_free, [(1, -2100, -2100), (5, 2100, 2100)], [(3.0, 8.4)])
+counts = place_fill("front", front_free, [(1, -2100, -2100), (5, 2100, 2100)], [(3.0, 3.0, 8.4, 8.4, 0.6)])
 for name, number in [("Activ", 1), ("GatPoly", 5)]:
     drawn_area = (region(number, 0) & inside_seal).area()
     print(f"{name}: {counts[number][0]} fill squares, {100.0 * drawn_area / chip_area:.1f}% drawn, "

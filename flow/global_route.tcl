@@ -11,7 +11,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 proc report_slack { title } {
-  foreach corner {slow fast} {
+  foreach corner {slow fast scan_slow scan_fast} {
     set scene [sta::find_corner $corner]
     puts [format "%s, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $title $corner \
       [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # REPAIR ON ROUTES
-repair_design -max_utilization $repair_max_utilization
+repair_design -slew_margin $slew_margin -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement -max_displacement $max_displacement
