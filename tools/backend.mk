@@ -15,7 +15,7 @@ GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/s
 # As the layout stages, with both corners' Liberty and the kit's folders in the environment.
 define backend_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(2)
-	@$(SIGNATURE) $$@ flow/$(1).tcl $(BACKEND_SCRIPTS) $(2) $(SDC_FILE) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+	@$(SIGNATURE) $$@ flow/$(1).tcl $(BACKEND_SCRIPTS) $(2) $(SDC_FILE) $(wildcard flow/constraints/*.sdc) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	@mkdir -p $$(@D)
