@@ -14,11 +14,15 @@ P1     first placement, not timing     detailed place     -4.29    -294     -   
 P2     timing-driven placement         detailed place     -1.98    -16.6    -0.50    0.094     -      50.9%          [1]
 P3     scan heads false in func mode,  detailed place     +1.45    0.00     -0.50    0.094     -      50.9%          [1]
        no chain starts on SPI flop
+R1     first routed chip, sign-off     GDS, sign-off      +0.65    0.00     -1.32    0 **      7.5M   50.9%          [2]
+       run S1                          (scan)
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
+
+\** Global-route overflow; the router left no marker, and the 7.5 million DRC errors are all in the metal fill.
 
 \* For P1 the figure is the worst global-route demand (the placer's overflow was not kept).
 
-[1] `First placement of the full design`_ below.
+[1] `First placement of the full design`_ below. [2] `First routed chip and first sign-off`_ below.
 
 First placement of the full design
 ----------------------------------
@@ -53,3 +57,44 @@ every mode and corner, and the placed netlist was proved equal to the RTL with s
 
 Not checked at this stage: clock tree, routing, parasitics and every sign-off check that
 needs them.
+
+First routed chip and first sign-off
+------------------------------------
+
+The first pass through the clock tree, routing and GDS took 8.5 minutes on four threads, of which
+5.6 were metal fill and the GDS merge. The flow's own timing at the end met setup (+0.14 ns slow)
+and hold (+0.13 ns fast), and the router's check and the antenna check found nothing. The whole
+sign-off run (S1) then gave, in short:
+
+::
+
+   PASS  placement, grid, antenna, macros, corners, sdc, constrained, exceptions, lvs (25 items)
+   PASS  bench 15 of 15, coverage 3 of 3
+   FAIL  mutants      22 of 30 caught (at least 26)
+   ERROR rtl, structure, crossings, equiv, power, ir, gatesim: cell and net both named
+         clock_gate_buffer_0 in the final netlist
+   FAIL  parasitics   994 of 53256 loaded nets without parasitics (the same clock_gate_buffer nets)
+   FAIL  electrical   bank hi macro A_DIN slew 0.6026 ns against 0.5952 (slow)
+   FAIL  slack        scan mode only: hold -3.51 ns link2_rxk_i to u_rx2 boundary_k,
+                      removal -1.32 ns spi_cs_n_i to u_spi, setup -1.20 ns from scan_en_i
+   FAIL  clocks       port_skew/scan/slow 1.655 ns (at most 1.2)
+   FAIL  routing      top_layer: 81 signal nets end on TopMetal2 bond pads
+   FAIL  drc          7,467,728 markers, all MxFil.a1 (fill narrower than 1 um) and MxFil.b
+
+Functional and BIST timing met at every corner (setup +0.65 ns slow, hold +0.29 ns fast). The
+run was stopped while it read the DRC database of 2.2 GB, after every other check had finished.
+
+Causes and fixes that followed:
+
+- Scan removal: synthesis folded the SPI reset select into gates where test mode was not the
+  controlling input, so case analysis did not block CS_N. The select is now a kept mux cell.
+- Scan enable setup: scan_en_i had only a 10 ns bound to 11,316 flops. It now has the tester's
+  input delay at 25% of the scan period, like the other tester pins.
+- Scan hold at link inputs: the flow repairs hold against the functional constraints only, where
+  the same paths have a 2 ns minimum input delay against the forwarded clock. A hold repair in
+  scan mode was added to the back end.
+- Mutants: six of the eight survivors were caught by new checks in the testbench (26 of 30).
+- The name clash, parasitics, macro input slew, scan port skew and the fill width went to the
+  back end.
+- top_layer: the requirements put the pad connections on TopMetal2, and the locked limit counts
+  them as signal wires. The item stands open as a limit that misstates the requirements.
