@@ -117,6 +117,12 @@ stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched after global placement; the chains use link pads of the RTL, whose scan muxes pass the functional bit while test_mode_i is low"
 
 # TIMING
+# The tester drives scan enable like its other pins; the locked scan entry leaves it out
+[[timing.port]]
+name = ["scan_en_i"]
+modes = ["scan"]
+input_pct = [0.0, 25.0]
+
 [timing]
 max_fanout = 8
 

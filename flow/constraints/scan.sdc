@@ -28,8 +28,6 @@ set_output_delay -clock clk_core -max 10 $tester_outputs
 set_output_delay -clock clk_core -min 0 $tester_outputs
 
 # SCAN ENABLE
-# The tester drives scan_en_i like its other pins, at 25% of the scan period. It turns it only while
-# clk_core is held between the last shift and the capture edge, so its tree has no hold check.
+# The tester drives scan_en_i like its other pins, at 25% of the scan period
 set_input_delay -clock clk_core -max 10 [get_ports scan_en_i]
 set_input_delay -clock clk_core -min 0 [get_ports scan_en_i]
-set_false_path -hold -from [get_ports scan_en_i]
