@@ -15,7 +15,7 @@ include tools/checks.mk
 ci: bench place early layout-check eqcheck
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early

@@ -694,6 +694,21 @@ yet in the testbench.
 RTL freeze
 ----------
 
-RTL freeze is not yet declared. At freeze the outline is fixed from the
-synthesized area by the derivation above, the limits file joins the outline,
-and coverage is collected from then on.
+RTL freeze is declared at the RTL that the first routed chip and the second
+sign-off run were built from. The floorplan script repeated the derivation above
+from the synthesized netlist (33,538 logic cells, 11,316 flops counted at their
+scan size, plus 8% for what placement adds), and the outline is fixed from it:
+
+==================  =====================================================
+quantity            value at freeze
+==================  =====================================================
+die                 2,721.60 x 2,721.60 um
+core                1,995.84 x 1,995.84 um, from (362.88, 362.88) um
+utilization         51.6% planned, 50.9% placed (run P3), of the core less
+                    the keep-out
+==================  =====================================================
+
+The core need still sets the die, since the pad ring needs only 2,572 um. From
+freeze on, coverage is collected in CI, and an RTL change needs a reason from a
+report, a review or a failing test. The two open rules of the protocol models
+(section Protocol models) are such reasons.
