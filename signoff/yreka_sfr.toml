@@ -101,6 +101,13 @@ modes = ["func", "bist"]
 reason = "timed against spi_sck at its pin: the master moves it after a falling edge and the chip samples it on the next rising edge"
 
 [[crossing]]
+scheme = "other"
+from = ["link*_rxd_i", "link*_rxk_i"]
+to = ["u_core.u_rx*.boundary_data", "u_core.u_rx*.boundary_k"]
+modes = ["func", "bist"]
+reason = "timed against the forwarded port clock at the pin and captured on clk_port; they read as asynchronous only because a false path from them covers the scan-in SCD pins, which scan enable holds off in these modes"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode_i"]
 reason = "set by the tester before the clocks start and held through the whole test, and tied low on the board in use"
