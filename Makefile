@@ -26,7 +26,7 @@ layout-check: place
 
 # README PICTURE
 # Generated: a reduced copy of the layout stage's own image
-picture: $(BUILD)/place/$(TOP).png
+picture: $(BUILD)/final/$(TOP).png
 	convert $< -resize 600x600 -strip doc/images/$(TOP).png
 
 # PROTOCOL MODELS, OUTSIDE CI

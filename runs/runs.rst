@@ -16,6 +16,12 @@ P3     scan heads false in func mode,  detailed place     +1.45    0.00     -0.5
        no chain starts on SPI flop
 R1     first routed chip, sign-off     GDS, sign-off      +0.65    0.00     -1.32    0 **      7.5M   50.9%          [2]
        run S1                          (scan)
+R2     distinct buffer names, scan     GDS, sign-off      +0.54    0.00     +0.14    0 **      -      52%            [3]
+       mode repaired, slew margin      groups
+R3     test clock muxes fed from pad   GDS, sign-off      +0.67    0.00     +0.13    0 **      -      52%            [3]
+       and tap, fill on a grid         groups
+S2     scan_en_i tester budget, hold   GDS, whole         met      0.00     met      0 **      open   52%            [3]
+       kept; whole sign-off            sign-off
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
 
 \** Global-route overflow; the router left no marker, and the 7.5 million DRC errors are all in the metal fill.
@@ -23,6 +29,7 @@ R1     first routed chip, sign-off     GDS, sign-off      +0.65    0.00     -1.3
 \* For P1 the figure is the worst global-route demand (the placer's overflow was not kept).
 
 [1] `First placement of the full design`_ below. [2] `First routed chip and first sign-off`_ below.
+[3] `Closing the back end`_ below.
 
 First placement of the full design
 ----------------------------------
@@ -98,3 +105,36 @@ Causes and fixes that followed:
   back end.
 - top_layer: the requirements put the pad connections on TopMetal2, and the locked limit counts
   them as signal wires. The item stands open as a limit that misstates the requirements.
+
+Closing the back end
+--------------------
+
+R2 named every hand-placed clock buffer apart from its net (``NAME_buffer`` driving ``NAME``),
+timed and repaired the scan mode beside the functional one in every back-end stage, and kept a
+10% slew margin in design repair. Sign-off groups on R2 passed structure, equiv, parasitics,
+electrical, slack (60 items) and clocks (21 items). The project's clock script still failed skew
+in scan mode at the slow corner (1.066 ns against 0.6), with the port registers early (1.96 ns)
+and the SPI registers late (3.02 ns), because in test mode both muxes took clk_core from leaves of
+the core tree.
+
+R3 fed the port clock mux from the pad's net through one delay cell and the SPI clock mux from its
+quadrant tap. The clock script then gave 2.621 ns of insertion and 0.471 ns of skew at worst
+(scan mode, slow corner), both within target in every mode and corner, but failed its taper
+check on two nets (5.28 um into a pin on ``clock_tap_north_east``, 3.90 um on a leaf net,
+against one cell row of 3.78 um).
+
+Fill went to whole tiles of at least 1 um on a fixed grid, which cleared every MxFil.a1 and
+MxFil.b marker (0.65 to 1.8 million a layer in S1). The kit's deck still finds Metal1 fill off
+the 5 nm grid, where the tiles follow off-grid corners of the free area, Metal2 density at 32.1%
+against 35%, and Activ and GatPoly density below their minimums, with M1.b and NW.b markers where
+the two macros of each bank pair abut.
+
+S2 added the scan enable budget (the early sign-off had refused a tester input with its hold cut)
+and ran the whole sign-off. Every check passed but routing (the bond pad wires on TopMetal2,
+counted by the locked limit), antenna (one net, ratio 472 on Metal3 into a hold buffer) and DRC
+(the fill and macro pair markers above). IR drop was 0.26% on VDD and 0.23% on VSS at the
+workload's power, LVS passed 25 items, and the bench, coverage, mutants and gate simulations
+passed on the RTL and both netlists.
+
+Not checked on S2: the project's own scripts, because the layout in the build folder was rebuilt
+with unfinished floorplan settings before they ran; their last results are those of R3 above.
