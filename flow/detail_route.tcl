@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 # LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set_net_routing -layers $signal_layers [lmap net [$block getNets] { expr { [$net isSpecial] ? [continue] : [$net getName] } }]
+set trunk_nets {clock_root clock_spine_west clock_spine_east}
+set bridge_layers Metal2-Metal4
 set_net_routing -layers $clock_trunk_layer clock_root
 set_net_routing -layers $clock_branch_layer-$clock_trunk_layer {clock_spine_west clock_spine_east}
 if { ![grt::have_routes_in_db] } { read_guides [file dirname $::env(IN)]/route.guide }
@@ -31,10 +33,11 @@ detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options \
   -first_nets {clock_root clock_spine_west clock_spine_east}
 
 # ANTENNAS
+# Diodes come first, since a bridge over a Metal5 wire climbs to the trunk layer
 set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
 for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
   remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin {*}[expr { $round == 1 ? "-diode_only" : "" }]
   detailed_placement -max_displacement $max_displacement
   filler_placement $filler_cells
   global_connect
@@ -44,26 +47,44 @@ for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
 }
 puts "antenna nets: $antenna_nets"
 
+# TRUNK LAYER
+# Only the clock trunk may lie on TopMetal1. A bridge over a Metal5 wire into a macro, where no diode
+# fits, climbs there: such a net loses its wire and is routed again, asked to keep below Metal5, and
+# the stage stops if any signal net is still on TopMetal1. The routed nets are read back from the DEF.
+proc stray_nets { def_file } {
+  global clock_trunk_layer trunk_nets
+  write_def $def_file
+  set top_layer_nets {}
+  set def [open $def_file]
+  set in_nets 0
+  while { [gets $def line] >= 0 } {
+    if { [regexp {^NETS } $line] } { set in_nets 1 }
+    if { [regexp {^END NETS} $line] } { break }
+    if { !$in_nets } { continue }
+    regexp {^\s*- (\S+)} $line -> net
+    if { [string match "* $clock_trunk_layer *" $line] } { dict set top_layer_nets $net 1 }
+  }
+  close $def
+  puts "nets on $clock_trunk_layer: [dict keys $top_layer_nets]"
+  return [lmap net [dict keys $top_layer_nets] { expr { $net in $trunk_nets ? [continue] : $net } }]
+}
+set stray [stray_nets $::env(OUT)/$top.def]
+if { [llength $stray] > 0 } {
+  set_net_routing -layers $bridge_layers $stray
+  foreach name $stray { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options
+  set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
+  puts "rerouted below $clock_trunk_layer: $stray, antenna nets: $antenna_nets"
+  set stray [stray_nets $::env(OUT)/$top.def]
+}
+if { [llength $stray] > 0 } { error "signal nets on $clock_trunk_layer: $stray" }
+
 # CHECKPOINT
 write_db $::env(OUT)/$top.odb
-write_def $::env(OUT)/$top.def
-
-# REPORTS
 set markers [detailed_route -check_only -output_drc $::env(OUT)/drc_check.rpt -verbose 0]
 puts "router markers: $markers"
-# Only the clock trunk may lie on TopMetal1: the routed nets are read back from the DEF.
-set top_layer_nets {}
-set def [open $::env(OUT)/$top.def]
-set in_nets 0
-while { [gets $def line] >= 0 } {
-  if { [regexp {^NETS } $line] } { set in_nets 1 }
-  if { [regexp {^END NETS} $line] } { break }
-  if { !$in_nets } { continue }
-  regexp {^\s*- (\S+)} $line -> net
-  if { [string match "* $clock_trunk_layer *" $line] } { dict set top_layer_nets $net 1 }
-}
-close $def
-puts "nets on $clock_trunk_layer: [dict keys $top_layer_nets]"
+
+# REPORTS
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 foreach corner {slow fast scan_slow scan_fast} {
   set scene [sta::find_corner $corner]

@@ -55,13 +55,23 @@ def box(x0, y0, x1, y1):
 
 # AREAS
 # Fill stays inside the seal ring, off the pads and the macros, and out of the analog corner.
-die = top.bbox()
-die_x = die.width() / 1000.0
-die_y = die.height() / 1000.0
-seal_width = float(os.environ.get("SEAL_WIDTH", "70"))
-inside_seal = box(seal_width, seal_width, die_x - seal_width, die_y - seal_width)
+# Inside the seal ring, whose shapes come in only at the end, fill keeps 6 um from it: more than the
+# kit's 4.9 um from Activ to the ring and the top metals' fill clearance. The ring spans the die.
+seal = db.Layout()
+seal.read(os.environ["SEAL"])
+seal_top = seal.top_cell()
+seal_top.flatten(True)
+die = seal_top.bbox()
+seal_ring = db.Region()
+for index in seal.layer_indexes():
+    # Datatype 0 only: the boundary on 39/4 covers the whole die
+    if seal.get_info(index).datatype == 0:
+        seal_ring += db.Region(seal_top.shapes(index))
+center = db.Region(db.Box(die.center(), die.center()).enlarged(1, 1))
+inside_seal = (db.Region(die) - seal_ring).merged().interacting(center).sized(-6000)
 keepout = box(*[float(value) for value in os.environ["KEEPOUT"].split()])
 pads = db.Region()
+bondpads = db.Region()
 macros = db.Region()
 cells = db.Region()
 for instance in top.each_inst():
@@ -69,14 +79,18 @@ for instance in top.each_inst():
     bounds = db.Region(instance.bbox())
     if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         pads += bounds
+        if name.startswith("bondpad"):
+            bondpads += bounds
     elif name.startswith("RM_IHPSG13_"):
         macros += bounds
     else:
         cells += bounds
 pads.merge()
+bondpads.merge()
 macros.merge()
 cells.merge()
-chip_area = inside_seal.area()
+# Densities count over the whole die, as the kit's deck does
+chip_area = die.area()
 
 
 # FILL
@@ -85,24 +99,49 @@ chip_area = inside_seal.area()
 # the given margin around it fit in full, so every fill shape keeps the kit's minimum filler width and
 # the space of its pitch. What a pass leaves free, short of that space around its tiles, goes to the
 # next, smaller one.
-def place_fill(name, free, shapes, passes):
+GRID = 5
+
+
+def on_grid(value):
+    return int(round(value * 1000 / GRID)) * GRID
+
+
+# Asked also for the parts left free, KLayout's fill put Metal1 tiles off the given origin, so each pass
+# fills from the origin alone and cuts the free region itself. Free regions are snapped to the
+# manufacturing grid, and whatever lies off it still stops the run.
+footprint_layer = layout.layer()
+
+
+# A pass gives its shapes as layer, x, y, width and height in um, then the pitch and the margin.
+def place_fill(name, free, passes):
     holder = layout.create_cell(f"fill_{name}_holder")
-    for index, (width, height, pitch_x, pitch_y, margin) in enumerate(passes):
-        size_x, size_y = int(width * 1000), int(height * 1000)
-        step_x, step_y = int(pitch_x * 1000), int(pitch_y * 1000)
+    free = free.snapped(GRID, GRID)
+    numbers = sorted({shape[0] for shapes, *_ in passes for shape in shapes})
+    for index, (shapes, pitch_x, pitch_y, margin) in enumerate(passes):
+        step_x, step_y = on_grid(pitch_x), on_grid(pitch_y)
         pattern = layout.create_cell(f"fill_{name}_{index}")
-        for number, x, y in shapes:
-            pattern.shapes(layer(number, 22)).insert(db.Box(x, y, x + size_x, y + size_y))
-        remaining = db.Region()
-        holder.fill_region(free, pattern.cell_index(), pattern.bbox().enlarged(int(margin * 1000)),
-                           db.Vector(step_x, 0), db.Vector(0, step_y), db.Point(0, 0), remaining,
-                           db.Vector(step_x - size_x, step_y - size_y), None, db.Box())
-        free = remaining
+        for number, x, y, width, height in shapes:
+            pattern.shapes(layer(number, 22)).insert(
+                db.Box(on_grid(x), on_grid(y), on_grid(x + width), on_grid(y + height)))
+        tile_box = pattern.bbox()
+        pattern.shapes(footprint_layer).insert(tile_box)
+        placed = layout.create_cell(f"fill_{name}_{index}_placed")
+        placed.fill_region(free, pattern.cell_index(), tile_box.enlarged(on_grid(margin)),
+                           db.Vector(step_x, 0), db.Vector(0, step_y), db.Point(0, 0), None,
+                           db.Vector(0, 0), None, db.Box())
+        footprints = db.Region(placed.begin_shapes_rec(footprint_layer))
+        free = (free - footprints.sized(step_x - tile_box.width(), step_y - tile_box.height())).snapped(GRID, GRID)
+        holder.insert(db.CellInstArray(placed.cell_index(), db.Trans()))
     # Flattening prunes the pattern cells too
     holder.flatten(True)
+    holder.shapes(footprint_layer).clear()
     counts = {}
-    for number, x, y in shapes:
+    for number in numbers:
         tiles = holder.shapes(layer(number, 22))
+        off_grid = [shape.box for shape in tiles.each()
+                    if any(value % GRID for value in (shape.box.left, shape.box.bottom, shape.box.right, shape.box.top))]
+        if off_grid:
+            sys.exit(f"{name}: {len(off_grid)} fill shapes off the {GRID} nm grid, first {off_grid[0]}")
         counts[number] = (tiles.size(), db.Region(tiles).area())
         top.shapes(layer(number, 22)).insert(tiles)
     layout.delete_cell(holder.cell_index())
@@ -112,52 +151,60 @@ def place_fill(name, free, shapes, passes):
 # Lower metals take bars 4 um long along the layer's routing direction, 0.6 um apart on every side,
 # then bars of the kit's minimum filler width of 1 um in narrower gaps, then squares of both widths in
 # what the bars leave. Bar widths are chosen for each layer's drawn density, within 35% to 60% in all.
-def fill_metal(name, number, clearance, blocked, bar=None, vertical=False, square=None):
+# The clearance is sized one grid step wider, as snapping may move the free region's edges by half a step.
+def fill_metal(name, number, clearance, blocked, bars=(), vertical=False, square=None):
     drawn = region(number, 0)
-    free = ((inside_seal - keepout - blocked).merged() - drawn.sized(int(clearance * 1000))).flatten()
-    if bar:
+    free = ((inside_seal - keepout - blocked).merged() - drawn.sized(on_grid(clearance) + GRID)).flatten()
+    if bars:
+        widths = sorted(set(bars) | {1.0}, reverse=True)
         passes = []
-        for width in sorted({bar, 1.0}, reverse=True):
+        for width in widths:
             pitch = width + 0.6
-            passes.append((width, 4.0, pitch, 4.6, 0.0) if vertical else (4.0, width, 4.6, pitch, 0.0))
-        for width in sorted({bar, 1.0}, reverse=True):
-            passes.append((width, width, width + 0.6, width + 0.6, 0.0))
-        count, area = place_fill(name, free, [(number, 0, 0)], passes)[number]
+            if vertical:
+                passes.append(([(number, 0, 0, width, 4.0)], pitch, 4.6, 0.0))
+            else:
+                passes.append(([(number, 0, 0, 4.0, width)], 4.6, pitch, 0.0))
+        for width in widths:
+            passes.append(([(number, 0, 0, width, width)], width + 0.6, width + 0.6, 0.0))
+        count, area = place_fill(name, free, passes)[number]
     else:
         size, pitch = square
-        count, area = place_fill(name, free, [(number, 0, 0)], [(size, size, pitch, pitch, (pitch - size) / 2)])[number]
+        count, area = place_fill(name, free, [([(number, 0, 0, size, size)], pitch, pitch, (pitch - size) / 2)])[number]
     drawn_area = (drawn & inside_seal).area()
     print(f"{name}: {count} fill shapes, {100.0 * drawn_area / chip_area:.1f}% drawn, "
           f"{100.0 * (drawn_area + area) / chip_area:.1f}% with fill, {time.time() - started:.0f} s")
 
 
 # Macros hold their own Metal1 to Metal4, and Metal5 over them carries only the grid's stripes. Metal2,
-# the emptiest layer, keeps 0.3 um from its wires, still over the kit's 0.24 um for wide metal, to
-# reach the global minimum density of 35%.
+# the emptiest layer, keeps the kit's least fill clearance of 0.42 um and is also filled over the I/O
+# cells, whose own Metal2 is sparse, to reach the global minimum density of 35%.
 lower_blocked = pads + macros.sized(2000)
-fill_metal("Metal1", 8, 0.45, lower_blocked, bar=1.2)
-fill_metal("Metal2", 10, 0.3, lower_blocked, bar=1.4, vertical=True)
-fill_metal("Metal3", 30, 0.45, lower_blocked, bar=1.0)
-fill_metal("Metal4", 50, 0.45, lower_blocked, bar=1.0, vertical=True)
-fill_metal("Metal5", 67, 0.45, pads, bar=1.0)
+fill_metal("Metal1", 8, 0.45, lower_blocked, bars=(1.2,))
+fill_metal("Metal2", 10, 0.42, bondpads + macros.sized(2000), bars=(2.0, 1.4), vertical=True)
+fill_metal("Metal3", 30, 0.45, lower_blocked, bars=(1.0,))
+fill_metal("Metal4", 50, 0.45, lower_blocked, bars=(1.0,), vertical=True)
+fill_metal("Metal5", 67, 0.45, pads, bars=(1.0,))
 fill_metal("TopMetal1", 126, 3.2, pads, square=(8.0, 11.5))
 fill_metal("TopMetal2", 134, 3.2, pads, square=(8.0, 11.5))
 
-# Activ and GatPoly fill go only where no cell stands, around the core, in the macros' halos and in
-# the channels, so the outlines of cells, pads and macros keep them clear of every front-end layer.
-# The two alternate on a diagonal, 1.2 um apart.
-front_free = (inside_seal - keepout - pads - macros.sized(3000) - cells.sized(1200)).merged()
-counts = place_fill("front", front_free, [(1, -2100, -2100), (5, 2100, 2100)], [(3.0, 3.0, 8.4, 8.4, 0.6)])
+# Activ and GatPoly fill go only where no cell stands: around the core and the pads, in the macros'
+# halos and in the channels, 1.2 um or more from the outlines of cells, pads and macros, which keeps
+# them clear of every front-end layer. Rows of Activ squares of the kit's largest filler width, 1 um
+# apart, alternate with rows of GatPoly bars 3.4 um high, 1.1 um from the squares as in Magic's own fill;
+# smaller squares and bars take the gaps.
+front_free = (inside_seal - keepout.sized(1200) - pads.sized(1200) - macros.sized(1200)
+              - cells.sized(1200)).merged()
+counts = place_fill("front", front_free, [
+    ([(1, 0, 0, 5.0, 5.0), (5, 0, 6.1, 5.0, 3.4)], 6.0, 10.6, 0.0),
+    ([(1, 0, 0, 3.4, 3.4), (5, 0, 4.5, 3.4, 1.4)], 4.4, 7.0, 0.0),
+    ([(1, 0, 0, 2.0, 2.0), (5, 0, 3.1, 2.0, 0.8)], 3.0, 5.0, 0.0)])
+print(f"front-end fill region: {front_free.area() / 1e12:.3f} mm2")
 for name, number in [("Activ", 1), ("GatPoly", 5)]:
     drawn_area = (region(number, 0) & inside_seal).area()
     print(f"{name}: {counts[number][0]} fill squares, {100.0 * drawn_area / chip_area:.1f}% drawn, "
           f"{100.0 * (drawn_area + counts[number][1]) / chip_area:.1f}% with fill, {time.time() - started:.0f} s")
 
 # SEAL RING
-seal = db.Layout()
-seal.read(os.environ["SEAL"])
-seal_top = seal.top_cell()
-seal_top.flatten(True)
 for index in seal.layer_indexes():
     info = seal.get_info(index)
     top.shapes(layout.layer(info.layer, info.datatype)).insert(seal_top.shapes(index))

@@ -16,7 +16,7 @@ set supply_filler sg13g2_Filler400
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set spine_height 300.0
 set column_width 160.0
-set bank_pair_gap 0.0
+set bank_pair_gap 1.8                   ;# NW.b1: the macros' NWell reaches their edges
 set table_gap 160.0                     ;# from the routing table to the column
 set macro_halo 20.0
 set boundary_depth 60.0                 ;# port regions along the pads
