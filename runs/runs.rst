@@ -22,6 +22,8 @@ R3     test clock muxes fed from pad   GDS, sign-off      +0.67    0.00     +0.1
        and tap, fill on a grid         groups
 S2     scan_en_i tester budget, hold   GDS, whole         met      0.00     met      0 **      open   52%            [3]
        kept; whole sign-off            sign-off
+S3     fill on grid, bank pair gap,    GDS, whole         met      0.00     met      0 **      1      52%            [4]
+       diode-first antennas            sign-off
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
 
 \** Global-route overflow; the router left no marker, and the 7.5 million DRC errors are all in the metal fill.
@@ -29,7 +31,7 @@ S2     scan_en_i tester budget, hold   GDS, whole         met      0.00     met 
 \* For P1 the figure is the worst global-route demand (the placer's overflow was not kept).
 
 [1] `First placement of the full design`_ below. [2] `First routed chip and first sign-off`_ below.
-[3] `Closing the back end`_ below.
+[3] `Closing the back end`_ below. [4] `Third sign-off`_ below.
 
 First placement of the full design
 ----------------------------------
@@ -138,3 +140,35 @@ passed on the RTL and both netlists.
 
 Not checked on S2: the project's own scripts, because the layout in the build folder was rebuilt
 with unfinished floorplan settings before they ran; their last results are those of R3 above.
+
+Third sign-off
+--------------
+
+The fill was laid on the 5 nm grid from a fixed origin, Metal2 fill kept the kit's 0.42 um
+clearance and covered the I/O cells, Activ and GatPoly fill ran in three passes, and the two
+macros of each bank pair were set 1.8 um apart (the NWell spacing at their edges). The first
+antenna round added diodes only. The kit's deck on that GDS before sign-off, and then the whole
+sign-off run S3, showed:
+
+=================================  ==================  ==================
+DRC item                           S2 layout           S3
+=================================  ==================  ==================
+Metal1 fill off the 5 nm grid      about 458,000       0
+M2.j Metal2 density                32.1%               46.5%
+GFil.g GatPoly density             13.6%               15.27%
+AFil.g Activ density               31.1%               34.11% (open)
+AFil.g2 Activ windows              3                   0
+NW.b, M1.b at bank pairs           1,154, 802          0, 0
+=================================  ==================  ==================
+
+In S3 every check passed but routing (top_layer, the locked limit), antenna (net3695 and net3696
+into hold buffers, ratios 410 and 436 on Metal3) and DRC (AFil.g). IR drop was 0.26% on VDD and
+0.25% on VSS. The project's checks on the same layout gave clock insertion 2.830 ns and skew
+0.556 ns at worst (scan mode, slow corner), clock nets above the leaf at twice minimum width but
+three pin tapers of up to 3.90 um against one cell row (3.78 um), supply current density at most
+71% of 35% of the LEF's limits, the scan shift through all 16 chains and the BIST run on the
+routed netlist passing (zero delay, BIST reads through A_BIST_CLK unannotated).
+
+Not checked in S3: the DRC deck's extra rule set on the whole chip had not finished when these
+figures were written; the IR check at 1.25 times reads the sign-off's final report and ran once
+it was written.
