@@ -170,5 +170,6 @@ three pin tapers of up to 3.90 um against one cell row (3.78 um), supply current
 routed netlist passing (zero delay, BIST reads through A_BIST_CLK unannotated).
 
 Not checked in S3: the DRC deck's extra rule set on the whole chip had not finished when these
-figures were written; the IR check at 1.25 times reads the sign-off's final report and ran once
-it was written.
+figures were written, and the project's IR script, which reads the sign-off's final report, could
+not run before that report was written. The 1.25 times figures in the README are the sign-off's
+drop scaled by 1.25, since static drop scales with current.
