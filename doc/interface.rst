@@ -239,8 +239,8 @@ EEP          0x02  both                     end of packet in error
 FCT          0x03  both                     lone flow-control token, grants 8 words of credit
 EOP_FCT      0x11  both                     EOP that also carries one FCT
 EEP_FCT      0x12  both                     EEP that also carries one FCT
-LINK_UP      0x20  link controller          the lane is up, also the answer to RESTART
-LINK_DOWN    0x21  link controller          the lane is down
+LINK_UP      0x20  link controller          answer to RESTART: the lane is up
+LINK_DOWN    0x21  link controller          the lane is down, or answer to RESTART with the lane down
 RESTART      0x30  switch                   drop credit state, end open packets, answer LINK_UP
 ===========  ====  =======================  ===================================================
 
@@ -315,8 +315,12 @@ The switch grants credit to the link controller:
   the next FCT, only when the word has left the FIFO into the buffer or has been
   dropped. The credit outstanding plus the words in the FIFO never exceed 16.
 - An FCT is granted only when the FIFO has room for 8 more credited words and
-  the queue manager can reserve a page for each of them (free pages less every
-  reservation held by the inputs is at least 8).
+  the queue manager can reserve a page for each of them. Free pages less every
+  reservation held by the inputs must be at least 8 for an input whose open
+  packet is its output's first packet (the packet being sent, or the head of the
+  queue while nothing is being sent), and at least 16 for every other input.
+  The 8 pages held back keep a long packet queued behind an unfinished first
+  packet from taking the last free pages and locking the output.
 - A word whose first N-char arrives while the link controller has no credit is
   a credit error. It is counted in ERRORS and dropped. A packet that loses a
   word in this way is ended with EEP in the buffer, and the rest of it is
@@ -352,34 +356,46 @@ Link state
 A port is healthy when its link is up and it is in service (CONTROL). The route
 unit chooses only healthy ports.
 
-- After the core reset, and when a port is put back in service, its transmit
-  side sends one RESTART and then FILL. The port is taken as down, with
-  PORT_STATUS waiting for LINK_UP, until LINK_UP arrives. RESTART is sent
-  within 32 core cycles of the event (the release of rst_n_i or the CONTROL
-  write) and is not repeated. If LINK_UP never comes, the host can try again by
-  taking the port out of service and putting it back.
+- After the core reset, when a port is put back in service, after BIST for a
+  port in service and after every LINK_DOWN, the port is down and keeps a quiet
+  time of 128 core cycles. Then its transmit side sends one RESTART and FILL,
+  and the port waits for the answer, with PORT_STATUS waiting for LINK_UP.
+  RESTART reaches the pins between 128 and 160 core cycles after the event
+  (the release of rst_n_i, the CONTROL write, the end of BIST or the LINK_DOWN).
+- While the port waits, LINK_UP brings it up and LINK_DOWN starts another quiet
+  time, after which RESTART is sent again. If no answer comes, the host can try
+  again by taking the port out of service and putting it back.
 - A port out of service sends no RESTART. BIST runs only with every port out
   of service, so each link is restarted after BIST by the RESTART that its port
   sends when it is put back in service. A port that is put back in service
-  while BIST runs sends RESTART at once and again within 32 core cycles of the
-  end of BIST.
-- On RESTART the link controller closes any packet that it had partly received
-  from the switch with EEP towards its host, discards the rest of the packet it
-  was sending, drops its credit state and answers LINK_UP.
+  while BIST runs restarts its link then and again after the end of BIST.
+- The link controller sends LINK_UP only to answer RESTART. It answers every
+  RESTART within 32 port cycles, with LINK_UP when its lane is up and LINK_DOWN
+  when it is down. In both cases it closes any packet that it had partly
+  received from the switch with EEP towards its host, discards the rest of the
+  packet it was sending and drops its credit state.
+- When its lane is lost while the link is up, the link controller sends
+  LINK_DOWN, drops its credit state and open packets as for RESTART, and ignores
+  every N-char from the switch until the next RESTART.
+- The quiet time must exceed the round trip on the board plus the link
+  controller's answer time, so that no answer to an earlier RESTART and no FCT
+  sent before a LINK_DOWN can arrive while the port waits. 128 core cycles cover
+  an answer within 32 port cycles and a board round trip of up to 600 ns.
 - At LINK_UP both credit counts of the link start at zero and no packet is open
   in either direction. The receive side then sends FCTs, two of them to reach
   16 words, as it can reserve pages. With pages free, the first FCT reaches the
   pins within 32 core cycles of LINK_UP.
-- Data N-chars and FCTs that arrive while the port is down or waits for
-  LINK_UP are dropped without being counted.
+- A LINK_UP while the link is up is a code error. It is counted in ERRORS and
+  otherwise ignored.
+- Everything that arrives during the quiet time, LINK_UP and LINK_DOWN
+  included, is dropped without being counted, and so are data N-chars and FCTs
+  that arrive while the port waits for LINK_UP.
 - On LINK_DOWN the port is down. Its receive side ends an open packet with EEP
   in the buffer, so that its output sees EEP, and drops the rest of it. Its
   transmit side discards the rest of the packet it was sending, frees its pages
-  and sends FILL. Packets queued to a down output are discarded, their pages are
-  freed and each is counted in that output's DROPS register.
-- A LINK_UP that comes without a RESTART, after LINK_DOWN or while the link is
-  already up, is taken like the answer to a RESTART. Open packets are ended as
-  for LINK_DOWN and both credit counts restart from zero.
+  and sends FILL until its RESTART. Packets queued to a down output are
+  discarded, their pages are freed and each is counted in that output's DROPS
+  register.
 
 Taking a port out of service (clearing its CONTROL bit):
 
@@ -436,9 +452,10 @@ when that output has no credit (see Buffer). With MAX_LEN at its default of 256
 words, a packet holds at most 16 pages. A larger MAX_LEN lets one blocked output
 hold more of the shared buffer.
 
-MAX_LEN must stay below 3,800 words. Above that, two long packets queued to one
-output can take every free page while the first of them still waits for credit
-to finish, and the output locks (a counterexample of the protocol models).
+Any MAX_LEN up to 65,535 words is safe for the buffer. A packet queued behind
+an unfinished first packet cannot take the pages that the first packet needs,
+because 8 free pages are held back for the inputs writing first packets (see
+Credit).
 
 Routing
 ~~~~~~~
@@ -759,7 +776,7 @@ cycles and the port logic within 8. The ports during a reset of the core:
   The divider is reset at once, so the clk_port_o pulse under way when rst_n_i
   falls can be cut short.
 - The SPI port answers reads with zeros and status 0x00 and ignores writes.
-- After release every link sends RESTART.
+- After release every link keeps its quiet time and sends RESTART.
 - A BIST run is stopped, and the macro contents are undefined afterwards, as
   after power-up.
 
