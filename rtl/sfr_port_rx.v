@@ -122,18 +122,45 @@ module sfr_port_rx #(
   assign code_error = nchar_valid & nchar_k & ~is_known & link_up & in_service;
 
   // LINK STATE
-  reg  in_service_seen;
-  wire restart_event;
-  wire service_lost;
-  wire link_up_event;
-  wire link_down_event;
-  wire link_event;
+  // After each restart event and each LINK_DOWN the port drops everything for a quiet time of 128 cycles, so
+  // that no answer to an earlier RESTART can be taken for the answer to the next one
+  reg  [7:0] quiet_count;        // cycles of quiet time left
+  reg        in_service_seen;
+  wire       quiet;
+  wire       answer_due;         // RESTART sent, LINK_UP or LINK_DOWN awaited
+  wire       restart_event;
+  wire       service_lost;
+  wire       link_up_event;
+  wire       link_down_event;
+  wire       answer_down;
+  wire       link_up_error;
+  wire       quiet_start;
+  wire       lane_heard;         // LINK_UP and LINK_DOWN reach PORT_STATUS
+  wire       link_event;
 
+  assign quiet = (quiet_count != 8'd0);
   assign restart_event = in_service & (~in_service_seen | bist_finished);
   assign service_lost = ~in_service & in_service_seen;
-  assign link_up_event = is_link_up & in_service & ~restart_event;
+  assign answer_due = in_service & ~link_up & ~quiet & ~restart_event;
+  assign link_up_event = is_link_up & answer_due;
+  assign answer_down = is_link_down & answer_due;
   assign link_down_event = is_link_down & in_service & link_up;
+  assign link_up_error = is_link_up & in_service & link_up & ~restart_event;
+  assign quiet_start = restart_event | link_down_event | answer_down;
+  assign lane_heard = ~in_service | answer_due;
   assign link_event = restart_event | service_lost | link_up_event | link_down_event;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      quiet_count <= 8'd0;
+    end else if (quiet_start) begin
+      quiet_count <= 8'd128;
+    end else if (service_lost) begin
+      quiet_count <= 8'd0;
+    end else if (quiet) begin
+      quiet_count <= quiet_count - 8'd1;
+    end
+  end
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -152,20 +179,20 @@ module sfr_port_rx #(
       end
 
       // lane as the host sees it, kept out of service
-      if (restart_event) begin
+      if (restart_event || link_down_event) begin
         lane_up <= 1'b0;
         waiting_link <= 1'b1;
-      end else if (is_link_up) begin
+      end else if (is_link_up && lane_heard) begin
         lane_up <= 1'b1;
         waiting_link <= 1'b0;
-      end else if (is_link_down) begin
+      end else if (is_link_down && lane_heard) begin
         lane_up <= 1'b0;
       end
     end
   end
 
   assign link_reset = link_event;
-  assign restart = restart_event;
+  assign restart = in_service & (quiet_count == 8'd1) & ~restart_event;   // last cycle of the quiet time
   assign credit_received = carries_fct & link_up & in_service & ~link_event;
 
   // PACKET STATE
@@ -528,7 +555,7 @@ module sfr_port_rx #(
       bist_drop_pending <= 1'b0;
       drop_position <= 2'd0;
     end else begin
-      port_error <= code_error | credit_error | runt | stray_end | length_cut;
+      port_error <= code_error | link_up_error | credit_error | runt | stray_end | length_cut;
       port_drop <= out_drop;
       if (is_data || is_end) begin
         drop_position <= is_end ? 2'd0 : drop_position + 2'd1;

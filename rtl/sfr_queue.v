@@ -42,7 +42,9 @@ module sfr_queue (
   reg [7:0] writer_page [0:3];
   reg [4:0] writer_count [0:3];       // words written in the current page, 0 to 16
   reg [1:0] writer_output [0:3];
+  reg [7:0] writer_head [0:3];        // head page of the open packet
   reg [3:0] writer_open;
+  reg [3:0] writer_leading;           // the open packet is its output's first packet
 
   // READER STATE
   reg [7:0] reader_page [0:3];
@@ -252,11 +254,45 @@ module sfr_queue (
     end
   end
 
-  // CREDIT GRANTS
-  // One input may take 8 words of credit in its write slot, if the pages left over all reservations allow it
-  wire room_for_credit;
+  // FIRST PACKETS
+  // An open packet becomes its output's first packet when its transmit unit starts it, or when it heads the
+  // queue with nothing being read. Both head pages are live then, so the compare cannot hit a reused page.
+  reg [3:0] leading_found;
 
-  assign room_for_credit = (free_total >= reserved_total) & ((free_total - reserved_total) >= 9'd8);
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      leading_found[k] = writer_open[k] & (queue_packets[writer_output[k]] != 9'd0) & (queue_head[writer_output[k]] == writer_head[k]) & (~reader_active[writer_output[k]] | (reader_start & (reader == writer_output[k])));
+    end
+  end
+
+  // The flag rises a cycle after its cause, which only delays a grant, and falls with the write that ends
+  // the packet
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      writer_leading <= 4'd0;
+    end else if (rebuild) begin
+      writer_leading <= 4'd0;
+    end else begin
+      for (k = 0; k < 4; k = k + 1) begin
+        if (leading_found[k]) begin
+          writer_leading[k] <= 1'b1;
+        end
+      end
+      if (write_go && (writer_first || writer_last)) begin
+        writer_leading[writer] <= 1'b0;
+      end
+    end
+  end
+
+  // CREDIT GRANTS
+  // One input may take 8 words of credit in its write slot, if the pages left over all reservations allow it.
+  // An input writing a first packet may go down to 8 spare pages and every other input stops at 16, so that a
+  // packet queued behind a first packet cannot take the pages that the first packet needs.
+  wire [8:0] spare_pages;
+  wire       room_for_credit;
+
+  assign spare_pages = free_total - reserved_total;
+  assign room_for_credit = (free_total >= reserved_total) & ((spare_pages >= 9'd16) | (writer_leading[writer] & (spare_pages >= 9'd8)));
 
   always @(*) begin
     credit_grant = 4'd0;
@@ -272,6 +308,7 @@ module sfr_queue (
         writer_page[k] <= 8'd0;
         writer_count[k] <= 5'd0;
         writer_output[k] <= 2'd0;
+        writer_head[k] <= 8'd0;
         reader_page[k] <= 8'd0;
         reader_word[k] <= 4'd0;
         queue_head[k] <= 8'd0;
@@ -338,6 +375,7 @@ module sfr_queue (
         end
         if (writer_first) begin
           writer_output[writer] <= new_output;
+          writer_head[writer] <= next_free_page;
           queue_tail[new_output] <= next_free_page;
           queue_packets[new_output] <= queue_packets[new_output] + 9'd1;
           if (queue_packets[new_output] == 9'd0) begin
