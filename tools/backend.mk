@@ -5,6 +5,7 @@ BACKEND_INPUT ?= $(BUILD)/place/$(TOP).odb
 BACKEND_SCRIPTS := flow/settings.tcl flow/backend_settings.tcl flow/load_corners.tcl
 MODE_SDC := flow/constraints/func.sdc flow/constraints/scan.sdc flow/constraints/bist.sdc
 CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
 
 GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
 	$(KIT_FLOW)/gds/bondpad_70x70.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
@@ -63,11 +64,11 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb $(BUILD)/final/sealring.gds
 	echo "gds $$(( ($$(date +%s%N) - start) / 1000000 )) ms" | tee $(BUILD)/final/runtime_gds.txt
 
 # HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, because with both corners loaded the fast
-# view takes the slow clock-to-output.
+# Each corner's Liberty is written in a session of its own, because with several corners loaded the
+# fast view takes the slow clock-to-output. The typical view reads the nominal extraction.
 VIEWS := $(BUILD)/views
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc \
-	$(foreach c,$(CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) $(VIEWS)/$(TOP).gds
+	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) $(VIEWS)/$(TOP).gds
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(@D) && cp $< $@
@@ -75,7 +76,7 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/final/$(TOP).odb flow/views.tcl
 	@mkdir -p $(@D)
 	@IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP)_$*.spef CORNER=$* VIEW=corner OUT=$(@D) \
-	SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 

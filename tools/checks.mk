@@ -20,9 +20,6 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 SIM_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps --threads 3 $(addprefix -v ,$(SIM_MODELS))
 NETLIST_FLAGS := -nospecify checks/layout_cells.v
 
-TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 CHECK_MODES := func scan bist
 CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CORNER_LIBS.slow_1p08V_125C := $(SLOW_LIBS)
