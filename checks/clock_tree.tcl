@@ -5,6 +5,8 @@ set skew_limit 0.6
 set width_factor 2.0                    ;# clock nets above the leaf level, against the layer's minimum width
 set taper_limit 3.78                    ;# um, one cell row
 set macro_clock_pins {A_CLK A_BIST_CLK}
+set scan_flop_pattern sg13g2_sdfrbp_*
+set lockup_latch sg13g2_dllrq_1
 
 set failures 0
 proc verdict { ok text } {
@@ -311,6 +313,86 @@ verdict [expr { [llength $narrow] == 0 }] \
   "clock nets above the leaf level at [format %.0f $width_factor] times minimum width[expr { [llength $narrow] ? ", [llength $narrow] narrower: [first_names $narrow]" : "" }]"
 verdict [expr { [llength $long_tapers] == 0 }] [format "tapers into pins at most %.2f um, longest %.2f um%s" $taper_limit \
   [expr { double($longest_taper) / $dbu }] [expr { [llength $long_tapers] ? ", [llength $long_tapers] longer: [first_names $long_tapers]" : "" }]]
+
+# SCAN CHAIN BRANCHES
+# In scan mode every register runs on clk_core, from a quadrant tap or from the port or SPI tree below
+# its clock mux. A chain link from a flop on one of these branches into a flop on another must pass a
+# lockup latch, and the latch must hang on the branch of the flop before it.
+if { $mode eq "scan" } {
+  set branch_nets [dict create]
+  foreach net [$block getNets] {
+    if { [regexp {^clock_tap_(south|north)_(west|east)$} [$net getName]] } { dict set branch_nets [$net getName] [$net getName] }
+  }
+  foreach { mux branch } {u_core.u_clkrst.u_port_clkmux.u_cell port u_core.u_clkrst.u_spi_clkmux.u_cell spi} {
+    set inst [$block findInst $mux]
+    if { $inst ne "NULL" } { dict set branch_nets [[[$inst findITerm X] getNet] getName] $branch }
+  }
+  verdict [expr { [dict size $branch_nets] == 6 }] "six clock branches found for scan mode: [dict values $branch_nets]"
+
+  proc driver_iterm { net } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { return $iterm }
+    }
+    return NULL
+  }
+  # In test mode the clock muxes pass A1
+  proc branch_of { iterm } {
+    set net [$iterm getNet]
+    while { ![dict exists $::branch_nets [$net getName]] } {
+      set driver [driver_iterm $net]
+      if { $driver eq "NULL" } { return "none" }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      switch -regexp -- $master {
+        {^sg13g2_(buf|inv|dlygate)} { set input A }
+        {^sg13g2_slgcp} { set input CLK }
+        {^sg13g2_mux2} { set input A1 }
+        default { return "none" }
+      }
+      set net [[$inst findITerm $input] getNet]
+    }
+    return [dict get $::branch_nets [$net getName]]
+  }
+  # What drives a scan input, through buffers, inverters and delay cells
+  proc scan_source { iterm } {
+    set net [$iterm getNet]
+    while { 1 } {
+      set driver [driver_iterm $net]
+      if { $driver eq "NULL" } { return NULL }
+      if { ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]] } { return [$driver getInst] }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set links 0
+  set crossings 0
+  set unguarded {}
+  set misplaced {}
+  foreach inst [$block getInsts] {
+    if { ![string match $scan_flop_pattern [[$inst getMaster] getName]] } { continue }
+    set source [scan_source [$inst findITerm SCD]]
+    if { $source eq "NULL" } { continue }
+    set latch ""
+    if { [[$source getMaster] getName] eq $lockup_latch } {
+      set latch $source
+      set source [scan_source [$latch findITerm D]]
+    }
+    if { $source eq "NULL" || ![string match $scan_flop_pattern [[$source getMaster] getName]] } { continue }
+    incr links
+    set from [branch_of [$source findITerm CLK]]
+    set to [branch_of [$inst findITerm CLK]]
+    if { $latch ne "" && [branch_of [$latch findITerm GATE_N]] ne $from } {
+      lappend misplaced "[$latch getName] ([branch_of [$latch findITerm GATE_N]], after $from)"
+    }
+    if { $from eq $to } { continue }
+    incr crossings
+    if { $latch eq "" } { lappend unguarded "[$source getName] ($from) to [$inst getName] ($to)" }
+  }
+  puts "scan chain links: $links, between branches: $crossings"
+  verdict [expr { $links > 0 && [llength $unguarded] == 0 }] \
+    "every chain link between clock branches passes a lockup latch[expr { [llength $unguarded] ? ", [llength $unguarded] do not: [first_names $unguarded]" : "" }]"
+  verdict [expr { [llength $misplaced] == 0 }] \
+    "lockup latches on the branch of the flop before them[expr { [llength $misplaced] ? ", [llength $misplaced] are not: [first_names $misplaced]" : "" }]"
+}
 
 # VERDICT
 if { $failures > 0 } {

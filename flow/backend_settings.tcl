@@ -28,9 +28,21 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10                     ;# percent below the LEF's ratios
 
 # DETAILED ROUTE
-# Decap cells break the kit's M1.b rule, so only plain fill goes into the rows.
+# Decap cells placed after routing break the kit's M1.b rule against the wires above them, so they go
+# in before detailed routing and only plain fill comes and goes after it.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 3                         ;# gaps out of every four that keep their decap
+set decap_clock_clearance 5.0             ;# um beside clock tree cells
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_seed 1
+
+# Repairs on the routed design make room by taking out the fill cells alone, since remove_fillers
+# would take the decaps too.
+proc remove_fill_cells {} {
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] getName] in $::filler_cells } { odb::dbInst_destroy $inst }
+  }
+}
 
 # FINISH
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

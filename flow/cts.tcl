@@ -54,7 +54,8 @@ set riser_west [strap_gap [expr { ($core_west + $center_x - $column_width / 2) /
 set riser_east [strap_gap [expr { ($center_x + $column_width / 2 + $core_east) / 2 }]]
 
 # CORE CLOCK SINKS
-# Every load of the pad's net (registers, clock gates, macros) is served by the tap of its quadrant.
+# Every load of the pad's net (registers, clock gates, macros) is served by the tap of its quadrant,
+# as the scan stitch stage recorded it, so that the lockup latches stand where the chains change tap.
 # The port and SPI clock muxes, which pass clk_core to their own trees in test mode, are joined
 # further up below, so that their trees' insertion does not add to a whole core tree's.
 set pad_net [[$block findITerm u_pad_clk_core/p2c] getNet]
@@ -63,8 +64,13 @@ set quadrant_sinks [dict create south_west {} north_west {} south_east {} north_
 foreach iterm [$pad_net getITerms] {
   if { [$iterm isOutputSignal] } { continue }
   if { [[$iterm getInst] getName] in $test_clock_muxes } { continue }
-  lassign [center [$iterm getInst]] x y
-  set quadrant [expr { $y < $center_y ? "south" : "north" }]_[expr { $x < $center_x ? "west" : "east" }]
+  set recorded [odb::dbStringProperty_find [$iterm getInst] clock_quadrant]
+  if { $recorded ne "NULL" } {
+    set quadrant [$recorded getValue]
+  } else {
+    lassign [center [$iterm getInst]] x y
+    set quadrant [expr { $y < $center_y ? "south" : "north" }]_[expr { $x < $center_x ? "west" : "east" }]
+  }
   dict lappend quadrant_sinks $quadrant $iterm
 }
 

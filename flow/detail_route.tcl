@@ -17,6 +17,60 @@ set_net_routing -layers $clock_trunk_layer clock_root
 set_net_routing -layers $clock_branch_layer-$clock_trunk_layer {clock_spine_west clock_spine_east}
 if { ![grt::have_routes_in_db] } { read_guides [file dirname $::env(IN)]/route.guide }
 
+# DECOUPLING CELLS
+# The rows take decap cells in three gaps out of four before routing, so that the router sees their
+# Metal1 plates. They lift the front-end density, which the channels around the core alone cannot
+# bring to the kit's minimum, and decouple the supply. The fourth gap stays free for repairs after
+# routing, and the decaps are locked so that those repairs leave them in place.
+# The narrowest fill cells take what is left of each gap, only to let the placer finish, and go again.
+filler_placement -prefix DECAP_ [concat $decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+set decap_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master in $filler_cells && [string match DECAP_* [$inst getName]] } { odb::dbInst_destroy $inst }
+  if { $master ni $decap_cells } { continue }
+  if { $decap_count % 4 < $decap_share } {
+    $inst setPlacementStatus LOCKED
+  } else {
+    odb::dbInst_destroy $inst
+  }
+  incr decap_count
+}
+
+# Wide clock wires need room to reach their pins, so no decap stays within a few microns of a clock
+# tree cell, in its own row and the rows above and below.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } { continue }
+  if { [regexp {^(clknet_|clock_)} [[$output getNet] getName]] } { lappend clock_cells [$inst getBBox] }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clearance [expr { round($decap_clock_clearance * $dbu) }]
+set near_clock [dict create]
+foreach box $clock_cells {
+  dict lappend near_clock [expr { [$box yMin] / $row_height }] [list [expr { [$box xMin] - $clearance }] [expr { [$box xMax] + $clearance }]]
+}
+set cleared 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni $decap_cells } { continue }
+  set box [$inst getBBox]
+  set row [expr { [$box yMin] / $row_height }]
+  set beside 0
+  foreach near [list [expr { $row - 1 }] $row [expr { $row + 1 }]] {
+    if { ![dict exists $near_clock $near] } { continue }
+    foreach span [dict get $near_clock $near] {
+      if { [$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1] } { set beside 1 }
+    }
+  }
+  if { $beside } {
+    odb::dbInst_destroy $inst
+    incr cleared
+  }
+}
+puts "decaps taken out beside clock tree cells: $cleared"
+puts "decap cells: [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^sg13g2_decap}]] of $decap_count gaps"
+
 # FILLER CELLS
 filler_placement $filler_cells
 global_connect
@@ -36,7 +90,7 @@ detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options \
 # Diodes come first, since a bridge over a Metal5 wire climbs to the trunk layer
 set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
 for { set round 1 } { $antenna_nets > 0 && $round <= 3 } { incr round } {
-  remove_fillers
+  remove_fill_cells
   repair_antennas $antenna_diode -ratio_margin $antenna_margin {*}[expr { $round == 1 ? "-diode_only" : "" }]
   detailed_placement -max_displacement $max_displacement
   filler_placement $filler_cells

@@ -76,7 +76,7 @@ proc route_changes {} {
     -bottom_routing_layer Metal1 -top_routing_layer $::clock_trunk_layer
 }
 for { set round 1 } { ($failing || $limits) && $round <= 2 } { incr round } {
-  remove_fillers
+  remove_fill_cells
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -max_utilization $repair_max_utilization
   repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
@@ -96,6 +96,50 @@ for { set round 1 } { ($failing || $limits) && $round <= 2 } { incr round } {
   set failing [report_slack "round $round"]
   set limits [limit_violations $::env(OUT)/electrical.rpt]
   puts "slew, capacitance and fanout violations: $limits"
+}
+
+# ANTENNA DIODES AT THE GATES
+# repair_antennas gives up on a few nets that the repairs above lengthened, where a small buffer drives
+# a hold buffer hundreds of microns away on Metal3. Each gate pin that check_antennas still reports
+# gets a diode placed beside its cell, joined by the router.
+proc antenna_gates { report_file } {
+  set gates {}
+  set report [open $report_file]
+  while { [gets $report line] >= 0 } {
+    if { [regexp {^Net:\s+(\S+)} $line -> net] } { continue }
+    if { [regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst pin] } { continue }
+    if { [string match *VIOLATED* $line] } { dict set gates $inst/$pin $net }
+  }
+  close $report
+  return $gates
+}
+set diodes 0
+for { set round 1 } { [check_antennas -report_file $::env(OUT)/antenna.rpt] > 0 && $round <= 2 } { incr round } {
+  remove_fill_cells
+  global_route -start_incremental
+  set index 0
+  dict for { gate net } [antenna_gates $::env(OUT)/antenna.rpt] {
+    set inst [$block findInst [file dirname $gate]]
+    set diode [odb::dbInst_create $block [$db findMaster $antenna_diode] antenna_gate_${round}_$index]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$block findNet $net]
+    puts "diode antenna_gate_${round}_$index at $gate on $net"
+    incr index
+    incr diodes
+  }
+  detailed_placement -max_displacement $max_displacement
+  global_connect
+  global_route -end_incremental
+  route_changes
+  filler_placement $filler_cells
+  global_connect
+}
+set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
+puts "antenna nets: $antenna_nets after $diodes diodes at gates"
+if { $diodes > 0 } {
+  read_corner_parasitics $::env(OUT)
+  report_slack "antenna diodes"
 }
 
 # CHECKPOINT

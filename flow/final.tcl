@@ -24,7 +24,7 @@ puts "router markers: $markers, antenna nets: $antenna_nets"
 # FINAL DATABASE
 write_db $reports/$top.odb
 write_def $reports/$top.def
-write_verilog -remove_cells [concat $filler_cells $antenna_diode] $reports/$top.v
+write_verilog -remove_cells [concat $filler_cells $decap_cells $antenna_diode] $reports/$top.v
 write_verilog -include_pwr_gnd $reports/${top}_power.v
 set die [$block getDieArea]
 set die_file [open $reports/die.txt w]
@@ -41,6 +41,7 @@ close $keepout_file
 # spread of the kit's max and min rule sets, in both modes.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports/$top.spef
+file copy -force $reports/$top.spef $reports/${top}_typ.spef
 set source [open $reports/$top.spef]
 set text [read $source]
 close $source

@@ -56,8 +56,81 @@ foreach item $pad_angles {
   incr wedge
 }
 
+# CLOCK BRANCHES
+# The clock tree serves each quadrant of the core from a tap of its own, by the place of the register,
+# clock gate or macro that takes clk_core, and the port and SPI registers from trees below their clock
+# muxes. Where a chain passes from one branch to the next, a lockup latch behind the last flop of the
+# first branch holds its bit through the high phase of that flop's clock, so that the next flop may be
+# clocked up to half a period later without a hold race in shift.
+set clock_pad_net [[$block findITerm u_pad_clk_core/p2c] getNet]
+set port_clock_mux_name u_core.u_clkrst.u_port_clkmux.u_cell
+set spi_clock_mux_name u_core.u_clkrst.u_spi_clkmux.u_cell
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return [$iterm getInst] }
+  }
+  return NULL
+}
+# Each sink of clk_core keeps its quadrant as a property, which the clock tree stage reads, so that
+# the branches seen here still hold once detailed placement has moved cells near the quadrant lines.
+foreach iterm [$clock_pad_net getITerms] {
+  if { [$iterm isOutputSignal] } { continue }
+  set sink [$iterm getInst]
+  if { [$sink getName] in [list $port_clock_mux_name $spi_clock_mux_name] } { continue }
+  lassign [center $sink] x y
+  odb::dbStringProperty_create $sink clock_quadrant \
+    [expr { $y < $core_y ? "south" : "north" }]_[expr { $x < $core_x ? "west" : "east" }]
+}
+proc clock_branch { inst } {
+  set sink $inst
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne $::clock_pad_net } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } { error "no driver on the clock net [$net getName] of [$inst getName]" }
+    if { [$driver getName] eq $::port_clock_mux_name } { return port }
+    if { [$driver getName] eq $::spi_clock_mux_name } { return spi }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_slgcp_* $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "clock of [$inst getName] passes $master [$driver getName]"
+    }
+    set sink $driver
+  }
+  return [[odb::dbStringProperty_find $sink clock_quadrant] getValue]
+}
+
+# The latch is open while its clock, the one of the flop before it, is low. Its reset is tied off.
+set lockups 0
+proc add_lockup { flop data } {
+  set name scan_lockup_$::lockups
+  set latch [odb::dbInst_create $::block [$::db findMaster $::lockup_latch] $name]
+  set tie [odb::dbInst_create $::block [$::db findMaster $::lockup_tie] ${name}_tie]
+  foreach cell [list $latch $tie] {
+    $cell setLocation {*}[$flop getLocation]
+    $cell setPlacementStatus PLACED
+  }
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  set quadrant [odb::dbStringProperty_find $flop clock_quadrant]
+  if { $quadrant ne "NULL" } { odb::dbStringProperty_create $latch clock_quadrant [$quadrant getValue] }
+  set high [odb::dbNet_create $::block ${name}_reset_n]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  set out [odb::dbNet_create $::block ${name}_q]
+  [$latch findITerm Q] connect $out
+  incr ::lockups
+  return $out
+}
+
 # ORDER AND STITCH
-# Each chain starts at its pad and goes on to the nearest flop left, so that its wire stays short
+# Each chain starts at its pad and goes on to the nearest flop left on the same clock branch, and to the
+# nearest on any other branch once its branch is used up. Its wire stays short, and it passes each
+# branch once, with few lockup latches.
+set branch_of [dict create]
+foreach inst $flops { dict set branch_of [$inst getName] [clock_branch $inst] }
 set order_file [open $::env(OUT)/scan_chains.txt w]
 set stage1_ends 0
 set spi_heads 0
@@ -72,19 +145,29 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   set left [dict get $chain_flops $chain]
   lassign [center $pad] x y
   set ordered {}
+  set branch ""
   while { [llength $left] } {
-    set best 0
+    set best -1
     set best_distance 1e30
+    set best_other -1
+    set best_other_distance 1e30
     set index 0
     foreach item $left {
       set distance [expr { abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y) }]
-      if { $distance < $best_distance } { set best $index; set best_distance $distance }
+      if { [dict get $branch_of [[lindex $item 0] getName]] eq $branch } {
+        if { $distance < $best_distance } { set best $index; set best_distance $distance }
+      } elseif { $distance < $best_other_distance } {
+        set best_other $index
+        set best_other_distance $distance
+      }
       incr index
     }
+    if { $best < 0 } { set best $best_other }
     set item [lindex $left $best]
     set left [lreplace $left $best $best]
     lappend ordered [lindex $item 0]
     lassign [lrange $item 2 3] x y
+    set branch [dict get $branch_of [[lindex $item 0] getName]]
   }
   # The head takes SCD from a link pad, timed on the port clock in functional mode, so it must not be
   # an SPI flop, whose clock is asynchronous to the port clock
@@ -106,11 +189,21 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
     incr stage1_ends
   }
   set previous $source_net
+  set previous_flop ""
+  set previous_branch ""
+  set chain_lockups 0
   foreach inst $ordered {
+    set branch [dict get $branch_of [$inst getName]]
+    if { $previous_flop ne "" && $branch ne $previous_branch } {
+      set previous [add_lockup $previous_flop $previous]
+      incr chain_lockups
+    }
     set scan_in [$inst findITerm SCD]
     $scan_in disconnect
     $scan_in connect $previous
     set previous [output_net $inst Q]
+    set previous_flop $inst
+    set previous_branch $branch
   }
   set scan_out [$mux findITerm A1]
   set tie_net [$scan_out getNet]
@@ -123,11 +216,13 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   }
   puts $order_file "chain $chain in link${link}_rxd_i\[$bit\] out link${link}_txd_o\[$bit\] length [llength $ordered]"
   foreach inst $ordered { puts $order_file "  [$inst getName]" }
-  puts [format "chain %2d: %4d flops, link%d bit %d" $chain [llength $ordered] $link $bit]
+  puts [format "chain %2d: %4d flops, %d lockup latches, link%d bit %d" $chain [llength $ordered] $chain_lockups $link $bit]
 }
 close $order_file
 puts "chains ending on a synchronizer's first stage moved: $stage1_ends"
 puts "chains starting on an SPI flop moved: $spi_heads"
+puts "lockup latches: $lockups"
+global_connect
 
 # CHECKPOINT
 write_db $::env(OUT)/$top.odb

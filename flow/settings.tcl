@@ -37,6 +37,8 @@ set keepout_margin 10.0                 ;# from the keep-out to the nearest stra
 # SCAN
 set scan_chains 16
 set scan_flop_map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set lockup_latch sg13g2_dllrq_1           ;# open while its clock is low
+set lockup_tie sg13g2_tiehi
 
 # PLACEMENT
 set place_density 0.60

@@ -32,6 +32,6 @@ if { $view eq "design" } {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
-  write_verilog -remove_cells [concat $filler_cells $antenna_diode] $out/$top.v
+  write_verilog -remove_cells [concat $filler_cells $decap_cells $antenna_diode] $out/$top.v
   write_sdc -map_hpins $out/$top.sdc
 }

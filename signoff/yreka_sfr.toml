@@ -123,6 +123,12 @@ hold = { scan_en_i = 0, test_mode_i = 0 }
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched after global placement; the chains use link pads of the RTL, whose scan muxes pass the functional bit while test_mode_i is low"
 
+# Lockup latches stand where a scan chain passes from one clock-tree branch to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock of the flop before them is low, which hold the shifted bit through the high phase where the next flop hangs on another branch of the tree"
+
 # TIMING
 # The tester drives scan enable like its other pins; the locked scan entry leaves it out
 [[timing.port]]
