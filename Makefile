@@ -36,9 +36,11 @@ model:
 # FULL SIGN-OFF, OUTSIDE CI
 # The sign-off command runs first, since the supply and IR checks read its current files and figures.
 # Both always run, and the target fails if either did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which CI cannot do.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/yreka_sfr || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yreka_sfr || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -92,6 +92,22 @@ board:
 - In test mode clk_port_o follows clk_core_i.
 
 
+Link controllers
+----------------
+
+The link controllers must follow the link rules of the yreka-sfr interface
+(sections Credit, FCT rules and Link state). Three of them bind the board and
+the controller's design rather than the protocol alone:
+
+- A controller sends LINK_UP only as the answer to RESTART, and answers every
+  RESTART within 32 port cycles, with LINK_DOWN while its lane is down.
+- After losing its lane while linked, it sends LINK_DOWN and ignores what the
+  chip sends until the next RESTART.
+- The chip waits 128 core cycles (1.28 us) after a LINK_DOWN before each
+  RESTART. The board's round trip, clock and data together, plus the
+  controller's answer time must stay below that, which leaves about 600 ns for
+  the board with a controller answering in 32 port cycles.
+
 Resets and bring-up
 -------------------
 
@@ -100,8 +116,8 @@ resets the whole chip, and the SPI logic is also reset between frames while
 spi_cs_n_i is high. rst_n_i should be held low until both supplies and
 clk_core_i are stable.
 
-After release the chip restarts every link (RESTART) and waits for LINK_UP,
-with every port in service. The routing table is not cleared by reset and its
+After release every port keeps a quiet time of 128 core cycles, sends RESTART
+and waits for the answer, with every port in service. The routing table is not cleared by reset and its
 content after power-up is undefined, so we suggest this bring-up from the SPI
 host:
 

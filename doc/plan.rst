@@ -478,6 +478,12 @@ Structure
   that the keep-out cuts end on it. The TopMetal2 straps that it cuts end on the
   last TopMetal1 strap west of it. Current reaches the north-east region around
   the keep-out through these two straps.
+- Decoupling. Before detailed routing, decap cells (sg13g2_decap_8 and _4) fill
+  three row gaps out of four, except within 5 um of a clock tree cell. The
+  fourth gap stays for repairs on the routed design, which take out only the
+  plain fill cells. The decaps also bring the Activ density over the kit's
+  global minimum of 35%, which the fill in the channels around the core cannot
+  reach alone (33.5% in run S3).
 - Macros. Metal5 stripes 4 um wide on a 40 um pitch run across each macro's
   Metal4 VDD, VDDARRAY and VSS pins and are tied to the TopMetal1 straps above.
   Metal5 elsewhere is left to signals.
@@ -590,6 +596,12 @@ Clock structure
   forwarded branch to clk_port_o is short.
 - The SPI clock has its own small tree in the north region from spi_sck_i.
 - Clock gates are sg13g2_slgcp_1 with their test enable on scan_en.
+- Scan chains pass each clock branch once: the four quadrant taps, the port
+  tree and the SPI tree, which in test mode hang on a tap. Where a chain changes
+  branch, a lockup latch (sg13g2_dllrq_1, open while its clock is low) on the
+  leaf of the flop before it holds the bit through the high phase, so the next
+  flop may be clocked up to half the 40 ns scan period later. Each clk_core
+  sink keeps the quadrant that the stitcher saw, and the tree follows it.
 
 Insertion and skew budget of clk_core, from clk_core_i to every register and
 macro clock pin, at the slow corner:
@@ -610,7 +622,7 @@ branches, 0.1 ns between taps and 0.35 ns for the tree builder within a tap
 (its -max_skew), which leaves 0.1 ns. The clock-to-out budget of the ports rests
 on the 3.5 ns insertion limit. The project's clock script, run by make signoff,
 measures both figures from clk_core_i over every register and macro clock pin
-and fails above 3.5 ns or 0.6 ns. Both are pending the first clock tree.
+and fails above 3.5 ns or 0.6 ns. The measured figures are in the runs table.
 
 
 Timing budgets
@@ -677,18 +689,18 @@ own read slot, so frees and allocations    the link or after the end marker
 never meet and no bypass is needed
 a word that fills a page keeps a page for  yes: each input keeps one spare page
 an EEP word if its packet is cut           reserved for that EEP word
-an input writing its output's first        no, open: the grant needs 8 free pages
-packet is granted credit at 8 free pages,  for every input. The lock needs a
-every other input at 16                    packet behind the first one longer
-                                           than about 3,800 words, so MAX_LEN
-                                           must stay below 3,800 until it is built
-the partner sends LINK_UP only to answer   no, open: the switch sends RESTART
-RESTART, and the switch waits a quiet      once, without a quiet time, and takes
-time before each RESTART                   any LINK_UP as an answer
+an input writing its output's first        yes: the queue manager keeps the head page
+packet is granted credit at 8 free pages,  of each input's open packet and flags an
+every other input at 16                    input whose packet heads its output's
+                                           queue or is being sent
+the partner sends LINK_UP only to answer   yes: each receive unit counts a quiet time
+RESTART, and the switch waits a quiet      of 128 core cycles before every RESTART,
+time before each RESTART                   and a LINK_UP while up is a code error
 =========================================  ======================================
 
-The bench cases for the two open rules are listed in the model notes and are not
-yet in the testbench.
+Both rules were built after RTL freeze, for the reason that the models gave.
+They added 68 flops, and placed setup at the slow corner stayed at +1.44 ns
+(run P4).
 
 
 RTL freeze
@@ -710,5 +722,5 @@ utilization         51.6% planned, 50.9% placed (run P3), of the core less
 
 The core need still sets the die, since the pad ring needs only 2,572 um. From
 freeze on, coverage is collected in CI, and an RTL change needs a reason from a
-report, a review or a failing test. The two open rules of the protocol models
-(section Protocol models) are such reasons.
+report, a review or a failing test. The two rules of the protocol models built
+after freeze (section Protocol models) are such changes.
