@@ -1,11 +1,11 @@
 yreka-sfr design review
 =======================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and read only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show with a failing case.
-A second review of the settled interface and micro-architecture followed the
-same rules. The plan and the interface carry every fix below.
+The plan was reviewed before any design work against the requirements alone,
+and a finding was taken only with a concrete failing case. A second review of
+the settled interface and micro-architecture followed the same rules, and the
+protocol models added their own counterexamples. The plan and the interface
+carry every fix below.
 
 The last column names the check that holds each fix: a bench run (by its
 ``test=`` plusarg), a property of the link protocol model or the queue pipeline
@@ -188,3 +188,24 @@ with the runs and in the model notes, not here.
      - Mode scan sets no case on scan_en_i, so shift and capture are both
        timed at 40 ns.
      - sign-off timing in mode scan
+   * - protocol model 1
+     - Input 0 has written the first word of a packet to output 0. A long
+       packet of input 1 queued behind it takes every free page, so input 0
+       is never granted credit and output 0 stops (about 3,800 words at full
+       size).
+     - high
+     - Free pages less reservations must be at least 8 for an input writing
+       its output's first packet and at least 16 for every other input.
+     - queue pipeline model (deadlock), ``test=mixed`` (a 4,100-word packet
+       held by credit behind a stopped 300-word one, both delivered)
+   * - protocol model 2
+     - The partner's lane drops and comes back before the switch's RESTART,
+       or while an FCT is on the wire. Its own LINK_UP and the answer to
+       RESTART arrive in turn, and a word comes without credit.
+     - high
+     - The partner sends LINK_UP only to answer RESTART. The switch keeps a
+       quiet time of 128 core cycles before every RESTART, and a LINK_UP while
+       up is a code error.
+     - link protocol model (credit never negative), ``test=link`` (quiet
+       time, RESTART answered with LINK_DOWN, LINK_UP while up, FCT lost
+       across a lane loss)

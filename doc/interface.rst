@@ -388,8 +388,8 @@ unit chooses only healthy ports.
 - A LINK_UP while the link is up is a code error. It is counted in ERRORS and
   otherwise ignored.
 - Everything that arrives during the quiet time, LINK_UP and LINK_DOWN
-  included, is dropped without being counted, and so are data N-chars and FCTs
-  that arrive while the port waits for LINK_UP.
+  included, is dropped without being counted, and so are data N-chars, FCTs
+  and undefined control codes that arrive while the port waits for LINK_UP.
 - On LINK_DOWN the port is down. Its receive side ends an open packet with EEP
   in the buffer, so that its output sees EEP, and drops the rest of it. Its
   transmit side discards the rest of the packet it was sending, frees its pages
