@@ -122,10 +122,13 @@ proc stray_nets { def_file } {
   puts "nets on $clock_trunk_layer: [dict keys $top_layer_nets]"
   return [lmap net [dict keys $top_layer_nets] { expr { $net in $trunk_nets ? [continue] : $net } }]
 }
+# The net's guides are made again below the trunk layer too, since the router keeps to old guides.
 set stray [stray_nets $::env(OUT)/$top.def]
-if { [llength $stray] > 0 } {
+for { set round 1 } { [llength $stray] > 0 && $round <= 2 } { incr round } {
   set_net_routing -layers $bridge_layers $stray
+  global_route -start_incremental
   foreach name $stray { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  global_route -end_incremental
   detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options
   set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
   puts "rerouted below $clock_trunk_layer: $stray, antenna nets: $antenna_nets"

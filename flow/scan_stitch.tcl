@@ -126,11 +126,17 @@ proc add_lockup { flop data } {
 }
 
 # ORDER AND STITCH
-# Each chain starts at its pad and goes on to the nearest flop left on the same clock branch, and to the
-# nearest on any other branch once its branch is used up. Its wire stays short, and it passes each
-# branch once, with few lockup latches.
+# Each chain starts at its pad and goes on to the nearest flop left on the same clock net (one clock
+# gate's registers, say), then to the nearest on the same clock branch, and to the nearest on any
+# other branch once its branch is used up. Neighbours in a chain then share their clock's arrival,
+# which keeps shift hold repair small, the wire stays short, and each branch is passed once, with
+# few lockup latches.
 set branch_of [dict create]
-foreach inst $flops { dict set branch_of [$inst getName] [clock_branch $inst] }
+set clock_net_of [dict create]
+foreach inst $flops {
+  dict set branch_of [$inst getName] [clock_branch $inst]
+  dict set clock_net_of [$inst getName] [list [[[$inst findITerm CLK] getNet] getName] [dict get $branch_of [$inst getName]]]
+}
 set order_file [open $::env(OUT)/scan_chains.txt w]
 set stage1_ends 0
 set spi_heads 0
@@ -146,28 +152,29 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   lassign [center $pad] x y
   set ordered {}
   set branch ""
+  set clock_net ""
   while { [llength $left] } {
-    set best -1
-    set best_distance 1e30
-    set best_other -1
-    set best_other_distance 1e30
+    # nearest on the same clock net, on the same branch, and anywhere
+    set best {-1 -1 -1}
+    set best_distance {1e30 1e30 1e30}
     set index 0
     foreach item $left {
       set distance [expr { abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y) }]
-      if { [dict get $branch_of [[lindex $item 0] getName]] eq $branch } {
-        if { $distance < $best_distance } { set best $index; set best_distance $distance }
-      } elseif { $distance < $best_other_distance } {
-        set best_other $index
-        set best_other_distance $distance
+      set name [[lindex $item 0] getName]
+      set tier [expr { [dict get $clock_net_of $name] eq $clock_net ? 0 : ([dict get $branch_of $name] eq $branch ? 1 : 2) }]
+      if { $distance < [lindex $best_distance $tier] } {
+        lset best $tier $index
+        lset best_distance $tier $distance
       }
       incr index
     }
-    if { $best < 0 } { set best $best_other }
-    set item [lindex $left $best]
-    set left [lreplace $left $best $best]
+    set choice [lindex [lmap candidate $best { expr { $candidate < 0 ? [continue] : $candidate } }] 0]
+    set item [lindex $left $choice]
+    set left [lreplace $left $choice $choice]
     lappend ordered [lindex $item 0]
     lassign [lrange $item 2 3] x y
     set branch [dict get $branch_of [[lindex $item 0] getName]]
+    set clock_net [dict get $clock_net_of [[lindex $item 0] getName]]
   }
   # The head takes SCD from a link pad, timed on the port clock in functional mode, so it must not be
   # an SPI flop, whose clock is asynchronous to the port clock
