@@ -602,6 +602,9 @@ Clock structure
   leaf of the flop before it holds the bit through the high phase, so the next
   flop may be clocked up to half the 40 ns scan period later. Each clk_core
   sink keeps the quadrant that the stitcher saw, and the tree follows it.
+  Within a branch a chain takes the flops of one clock net (one clock gate's
+  registers, say) in a row, so that neighbours share their clock's arrival and
+  shift needs few hold cells.
 
 Insertion and skew budget of clk_core, from clk_core_i to every register and
 macro clock pin, at the slow corner:
@@ -699,7 +702,7 @@ time before each RESTART                   and a LINK_UP while up is a code erro
 =========================================  ======================================
 
 Both rules were built after RTL freeze, for the reason that the models gave.
-They added 68 flops, and placed setup at the slow corner stayed at +1.44 ns
+They added 68 flops, and placed setup at the slow corner stayed at +1.42 ns
 (run P4).
 
 

@@ -47,6 +47,16 @@ sdc = ["flow/constraints/scan.sdc"]
 name = "bist"
 sdc = ["flow/constraints/bist.sdc"]
 
+# BENCHES
+# The macros' enable rule around each BIST enable change can only be seen at their pins, which the
+# main bench may not reach: a second top wraps it and binds a guard to the three macro types.
+[[extra_bench]]
+top = "yreka_sfr_macro_tb"
+files = ["tb/yreka_sfr_tb.sv", "tb/yreka_sfr_macro_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist"]
+
 # CROSSINGS
 # The SPI shift logic takes rst_n_i and CS_N without a synchronizer, so it comes before the reset scheme
 [[crossing]]
