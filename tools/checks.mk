@@ -8,9 +8,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/yreka_sfr
 CHECKS_OUT := $(BUILD)/checks
 RESET_RTL ?= $(RTL_FILES)
 
-.PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist
+.PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist layout-final
 
-checks: scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist
+checks: scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist layout-final
 
 # KIT MODELS
 # The macros' functional models, and cells without their specify blocks: the simulations are zero-delay.
@@ -87,3 +87,10 @@ bist-netlist:
 	grep -E "^(test |BENCH|[0-9]+ errors)|error:" $(CHECKS_OUT)/bist_netlist.log | head -30; \
 	test $$status = 0 && test "$$(grep -v '^poppy: warning' $(CHECKS_OUT)/bist_netlist.log | grep -E '^BENCH (PASS|FAIL)$$' | tail -1)" = "BENCH PASS" \
 	  || { echo "memory BIST: FAIL, see $(CHECKS_OUT)/bist_netlist.log"; exit 1; }
+
+# FLOORPLAN AND SCAN TARGETS ON THE ROUTED LAYOUT
+layout-final:
+	@mkdir -p $(CHECKS_OUT)
+	@set -o pipefail; DEF=$(CHECK_DEF) LEFS="$(LEFS)" \
+	  openroad -exit -no_init -no_splash -threads 4 flow/check_layout.tcl | tee $(CHECKS_OUT)/layout_final.log \
+	  | grep -E "^(FAIL|layout check)"
