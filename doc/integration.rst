@@ -8,8 +8,8 @@ the chip team and the board need from it. The pinout, timing and registers are
 specified in the yreka-sfr interface, and the floorplan and its derivation in
 the yreka-sfr plan.
 
-Sizes below are plan estimates. The outline is fixed from the synthesized area
-at RTL freeze, which has not been declared.
+Figures below come from the whole sign-off run S5 unless they are marked as
+estimates. The outline was fixed at RTL freeze.
 
 
 Supplies
@@ -26,9 +26,10 @@ IOVDD    3.3 V      3.0 V to 3.6 V       south 1, east 2, west 2
 IOVSS    0 V                             south 24, north 23
 =======  =========  ===================  ==========================================
 
-- The core is estimated at 30 to 80 mW at the peak workload, 25 to 67 mA on
-  VDD. The workload run gives the activity from which the sign-off figure is
-  taken, and that figure is pending the first full layout.
+- Sign-off gives 58.0 mW at the peak workload at the typical corner (run S5,
+  activity of the bench's workload run), of which 28.6 mW is counted in the pad
+  cells and 29.4 mW in the core (9.4 mW of it in the clock trees), about 25 mA
+  on VDD for the core.
 - The supply pads do not share the current evenly. The east-middle VDD pad
   (east 12) carries about a third of the core current in our estimate.
 - The I/O supply drives the 38 output pads into up to 10 pF each. With the 36
@@ -61,7 +62,8 @@ yreka-sfr interface, section Pad ring.
 - Pads sit on a pitch of about 83 um, with 70 um bond pads outside the pad
   cells and the seal ring outside those, 140 um from the die edge to the pad
   cells.
-- The die is about 2,648 um square (plan estimate).
+- The die is 2,721.6 um square, with the core 1,995.84 um square from
+  (362.88, 362.88) um.
 
 
 Clocks
@@ -192,14 +194,10 @@ Every timing exception in the SDC carries its reason as a comment.
 Open items
 ----------
 
-- Every layout figure (die, core and utilization, timing at each corner and
-  mode, IR drop, electromigration, clock insertion and skew, DRC and LVS) is
-  pending the first full layout. The chip is not signed off.
-- The cell count and area are estimates until trial synthesis. TOKEN_BUCKETS
-  (4 planned, 2 to 8 accepted) is set after the first synthesis to bring the
-  logic nearest 32,000 cells.
-- The peak power, and so the IR and electromigration figures, come from the
-  workload run's activity.
-- The netlist BIST simulation on the routed netlist, and the latency and
-  throughput figures of the testbench, are pending.
-- RTL freeze is not yet declared, and the outline is fixed at freeze.
+- The chip is not signed off. The sign-off verdict of run S5 is OPEN on one
+  item, the locked routing limit top_layer, which counts the bond pad
+  connections on TopMetal2 that the requirements put there.
+- The routed layout fills 52.4% of the core less the keep-out, against the 52%
+  target, with the outline frozen.
+- The I/O supply figure above is an estimate from C x V^2 x f, not a sign-off
+  result.

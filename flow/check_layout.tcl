@@ -195,12 +195,12 @@ foreach inst $tables {
 
 # SCAN CHAINS
 set lockup_latch [flow_setting lockup_latch]
-# A chain is followed from its receive pad, through any buffers, inverters and lockup latches, into one
-# scan flop's SCD pin, from that flop's output to the next SCD pin, and so on to the A1 pin of its scan
-# mux.
+# A chain is followed from its receive pad, through any buffers, delay cells, inverters and lockup
+# latches, into one scan flop's SCD pin, from that flop's output to the next SCD pin, and so on to the
+# A1 pin of its scan mux.
 proc repeater_sense { inst } {
   set master [[$inst getMaster] getName]
-  if { [string match sg13g2_buf_* $master] } { return 0 }
+  if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } { return 0 }
   if { [string match sg13g2_inv_* $master] } { return 1 }
   if { $master eq $::lockup_latch } { return 0 }
   return -1

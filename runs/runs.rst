@@ -24,14 +24,23 @@ S2     scan_en_i tester budget, hold   GDS, whole         met      0.00     met 
        kept; whole sign-off            sign-off
 S3     fill on grid, bank pair gap,    GDS, whole         met      0.00     met      0 **      1      52%            [4]
        diode-first antennas            sign-off
+P4     quiet time and hold-back        detailed place     +1.42    0.00     -0.46    -         -      51.1%          [5]
+       rules, lockup latches
+S4     decaps, diodes at gates,        GDS, whole         +0.88    0.00     +0.089   0 **      0      51.9%          [5]
+       typical views                   sign-off
+S5     chains by clock net, stray      GDS, whole         +0.42    0.00     +0.12    0 **      0      52.4% ***      [6]
+       nets rerouted, macro guard      sign-off
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
 
 \** Global-route overflow; the router left no marker, and the 7.5 million DRC errors are all in the metal fill.
 
 \* For P1 the figure is the worst global-route demand (the placer's overflow was not kept).
 
+\*** Routed, by the project's layout check; the sign-off's own figure over the whole core is 51.2%.
+
 [1] `First placement of the full design`_ below. [2] `First routed chip and first sign-off`_ below.
-[3] `Closing the back end`_ below. [4] `Third sign-off`_ below.
+[3] `Closing the back end`_ below. [4] `Third sign-off`_ below. [5] `Protocol rules, lockup latches
+and decaps`_ below. [6] `Fifth sign-off`_ below.
 
 First placement of the full design
 ----------------------------------
@@ -173,3 +182,111 @@ Not checked in S3: the DRC deck's extra rule set on the whole chip had not finis
 figures were written, and the project's IR script, which reads the sign-off's final report, could
 not run before that report was written. The 1.25 times figures in the README are the sign-off's
 drop scaled by 1.25, since static drop scales with current.
+
+The IR script was run afterwards on S3's final report: 0.33% on VDD and 0.31% on VSS at 1.25
+times the workload, as the hand-scaled figures had said.
+
+Protocol rules, lockup latches and decaps
+-----------------------------------------
+
+The two rules that the protocol models had found went into the RTL after freeze (commit
+``589ed2e``): the page hold-back for first packets in the queue manager and the quiet time before
+RESTART in each receive unit, 68 flops in all. Synthesis gave 35,901 cells, 33,947 of them
+logic. The bench was brought to the new link rules at the same time, and every run failed on
+the RTL before the rules and passed on it.
+
+P4 placed that RTL with scan chains ordered by clock branch and a lockup latch at each change of
+branch (28 latches in 16 chains). Setup at the slow corner was +1.42 ns (+1.45 ns before the
+rules) and utilization 51.1% of the core less the keep-out.
+
+The back end then took three changes, each judged on the old RTL first:
+
+- Decap cells in three row gaps out of four before detailed routing, locked, with repairs on
+  the routed design taking out only fill cells. Activ density in the fill script's count went
+  from 33.5% to 35.1%. With decaps right beside clock buffers the router's tapers into pins grew
+  to 18.5 um; decaps kept 5 um from every clock tree cell brought the longest back to 3.62 um.
+- A diode beside each gate that check_antennas still reports after the ECO's repair. On S3's
+  database it cleared net3695 and net3696 with two diodes.
+- The quadrant of each clk_core sink recorded at stitching, because the first try placed 8
+  chain links between taps without a latch and 2 latches on the wrong tap, as cells near the
+  quadrant lines moved in detailed placement. The clock tree check follows every chain link in
+  scan mode and failed on that layout; with the recorded quadrants it passes.
+
+The flow's own timing of the routed design reads about -2 ns of setup at the port inputs'
+boundary registers. That is the known mix of corners on the generated port clock in a session
+that holds both corners. Sign-off, one corner at a time, met setup with +1.21 ns on the first
+decap layout of the old RTL (a run of the slack group alone), and with +0.88 ns in S4 below.
+
+S4 was the whole sign-off run by ``make signoff`` from a clean checkout of commit ``8b79e9d``:
+
+::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  drc          3 of 3 items passed, 5049 s
+   PASS  lvs          25 of 25 items passed
+   PASS  slack        60 of 60 items passed
+   FAIL  mutants      1 of 2 items passed (25 of 30 caught)
+   OPEN  routing      5 of 6 items passed (top_layer)
+
+=============================  ==================  ==================
+item                           S3                  S4
+=============================  ==================  ==================
+antenna nets                   2                   0
+AFil.g Activ density           34.11%              met (no marker)
+clock pin tapers over 3.78 um  3                   0 (longest 3.62 um)
+lockup latches                 none                28, every branch
+                                                   change covered
+setup / hold slack             met / met           +0.88 / +0.089 ns
+IR drop VDD / VSS              0.26% / 0.25%       0.24% / 0.20%
+supply EM, worst share         71%                 85% (VSS Metal1)
+power at the workload          59.63 mW            59.16 mW
+=============================  ==================  ==================
+
+The mutant figure fell because the new rule made a LINK_UP while up count as a code error, so a
+decoder that took 0x22 for LINK_UP no longer showed. The bench now sends the undefined
+neighbours of LINK_UP to ports that wait for their answer, and further checks caught three of
+the four older survivors (a cut-through pace check, a test-mode SPI write and a guard on the
+macros' enables around BIST enable changes in a second bench top): 29 of 30 with both benches.
+The survivor left inverts bit 2 of a port's free-running policer prescaler, which then steps
+4, 1, 6, 3, 0 and so on and still reaches 15 exactly every 16 cycles, so no test can tell it
+apart.
+
+S4 also showed 4,856 hold cells, 2,427 of them on scan inputs: chains ran from one clock
+gate's registers to another's, whose arrivals differ. Ordering each chain by clock net within
+its branch brought these to 2,040 and 384, with sign-off slack and clocks passing on that
+layout (setup +0.42 ns, hold +0.12 ns). An antenna bridge had also taken one signal net onto
+TopMetal1 in that layout; such a net now gets new global routes below TopMetal1 before it is
+routed again.
+
+Fifth sign-off
+--------------
+
+S5 is the whole sign-off of commit ``ef9d3c2``, run by ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean checkout with an empty home folder. It recorded ``runs/signoff.csv``, and the lines of its
+log and of the project's checks are in ``runs/s5_signoff.txt``. The verdict was SIGNOFF OPEN:
+28 checks passed and routing stayed open on top_layer alone, which the pending list gives as a
+locked limit that misstates the requirements.
+
+=============================  ==================  ==================
+item                           S4                  S5
+=============================  ==================  ==================
+setup / hold slack             +0.88 / +0.089 ns   +0.42 / +0.12 ns
+hold cells (on scan inputs)    4,856 (2,427)       2,040 (384)
+mutants caught                 25 of 30            29 of 30
+core clock insertion / skew    2.705 / 0.458 ns    2.760 / 0.530 ns
+IR drop VDD / VSS at 1.25x     0.30% / 0.25%       0.28% / 0.26%
+supply EM, worst share         85%                 82%
+power at the workload          59.16 mW            58.01 mW
+DRC markers, antenna nets      0, 0                0, 0
+=============================  ==================  ==================
+
+Clock figures are the project's script, from clk_core_i to every register and macro clock pin,
+worst over modes and corners.
+
+After S5 the project's layout check, until then run on the placed design only, was added to
+``make signoff`` for the routed layout. On S5's layout it passes the keep-out, pad order, macro
+orientation, chains and routing layer items and fails utilization: cells and macros take 52.4% of
+the core less the keep-out against 52%, where placement left 51.1%. The outline is frozen, so
+the area must come back from the back end. The hold repair keeps 0.1 ns of margin on every
+endpoint, which only the macro inputs need; a smaller margin elsewhere is the next run, not yet
+made. Utilization stands open in the pending list.
