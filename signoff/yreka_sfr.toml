@@ -57,6 +57,14 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist"]
 
+# POWER
+# The workload run prints the bounds of its measuring window, where all ports carry minimum-length
+# packets at line rate in both directions. Bring-up, warm-up and drain lie outside it.
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # CROSSINGS
 # The SPI shift logic takes rst_n_i and CS_N without a synchronizer, so it comes before the reset scheme
 [[crossing]]
