@@ -1,6 +1,8 @@
 # LIMITS
 set share_of_limit 0.35                 ;# 70% of the LEF's DC limits halved for 125 C over 15 years
-set workload_scale 1.25
+# The currents are sign-off's at the peak workload window, where the specification sets the EM budget.
+# The 1.25 factor belongs to the IR target alone.
+set workload_scale 1.0
 set tile 20.0                           ;# um, for the search of wires under a segment
 
 set failures 0
@@ -158,6 +160,7 @@ foreach net_name $::env(NETS) {
     continue
   }
   array unset via_current
+  array unset layer_worst
   array unset via_cuts
   set rows 0
   set unread {}
@@ -241,6 +244,9 @@ foreach net_name $::env(NETS) {
       set worst $ratio
       set worst_text $text
     }
+    if { ![info exists layer_worst($layer0)] || $ratio > [lindex $layer_worst($layer0) 0] } {
+      set layer_worst($layer0) [list $ratio $text]
+    }
     if { $ratio > 1.0 } { lappend over [format "%s, %.0f%% of the allowed density" $text [expr { 100 * $ratio }]] }
   }
   close $stream
@@ -266,7 +272,16 @@ foreach net_name $::env(NETS) {
       set worst $ratio
       set worst_text $text
     }
+    if { ![info exists layer_worst($cut_layer)] || $ratio > [lindex $layer_worst($cut_layer) 0] } {
+      set layer_worst($cut_layer) [list $ratio $text]
+    }
     if { $ratio > 1.0 } { lappend over [format "%s, %.0f%% of the allowed current" $text [expr { 100 * $ratio }]] }
+  }
+
+  # Worst of each layer and cut layer
+  foreach name [lsort -command layer_order [array names layer_worst]] {
+    lassign $layer_worst($name) ratio text
+    puts [format "%s %-9s worst %5.1f%% of its budget, %s" $net_name $name [expr { 100 * $ratio }] $text]
   }
 
   puts "$net_name: $rows segments in $file, $via_count vias"
