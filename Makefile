@@ -2,7 +2,7 @@ BUILD ?= build
 CONFIG := signoff/yreka_sfr.toml
 SHELL := /bin/bash
 
-.PHONY: all ci bench early layout-check model signoff views picture clean
+.PHONY: all ci bench early layout-check model signoff views picture prescale-proof clean
 
 all: place
 
@@ -41,8 +41,14 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yreka_sfr || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks prescale-proof || status=1; \
 	exit $$status
+
+# MUTANT PROOF
+# The surviving mutant, an inverted bit of a port policer's free-running prescaler, is proved equal
+# to the design at every output from reset.
+prescale-proof:
+	PRESCALE_DIR=$(BUILD)/checks/prescale_equivalence checks/prescale_equivalence/run.sh
 
 clean:
 	rm -rf $(BUILD)/*
