@@ -1,7 +1,7 @@
 # CLOCK TREE
 set clock_trunk_cell sg13g2_buf_16       ;# root, spine drivers and quadrant taps
 set clock_port_cell sg13g2_buf_8          ;# root of the port clock tree beside its mux
-set clock_gate_cell sg13g2_buf_4
+set clock_gate_cell sg13g2_buf_2          ;# a group of eight registers behind a clock gate
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_delay_step 0.2                  ;# about the delay cell's own at the slow corner
 set clock_trim_cell sg13g2_buf_2
@@ -17,9 +17,30 @@ set port_clock_spread 0.5                 ;# boundary registers about their mean
 
 # TIMING REPAIR
 set setup_margin 0.05
-set hold_margin 0.1                       ;# macro inputs need it at the fast corner
+set hold_margin 0.03
+set macro_hold_uncertainty 0.12           ;# 0.07 more than the constraints' at the macro clock pins
 set slew_margin 10                        ;# percent under the Liberty limit, which sign-off extraction reaches at the macro data inputs
 set repair_max_utilization 70
+
+# Hold into the macros keeps the 0.1 ns margin of the earlier layouts, and the registers take 0.03 ns.
+# The difference is given as hold uncertainty on the macros' clock pins, in both modes, so that hold
+# repair spends it at the macro inputs alone. It is a flow setting only, and sign-off times the
+# constraints as written.
+proc guard_macro_hold {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } { continue }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { [string match *CLK $pin] } { lappend pins [get_pins [$inst getName]/$pin] }
+    }
+  }
+  foreach mode {scan func} {
+    set_mode $mode
+    set_clock_uncertainty -hold $::macro_hold_uncertainty $pins
+  }
+  puts "macro hold uncertainty $::macro_hold_uncertainty ns on [llength $pins] clock pins"
+}
 
 # GLOBAL ROUTE
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -45,5 +66,39 @@ proc remove_fill_cells {} {
 }
 
 # FINISH
+# The extraction puts about 1.6 pF on each bond pad's net, at the pad cell's pin, where sign-off's
+# extraction annotates nothing. Timed with it, the link inputs arrive 2 to 5 ns late at the slow
+# corner, and setup repair then takes out the hold cells that scan mode needs on them. Repairs and
+# reports read the corner parasitics without the nets of the top's ports, and the SPEF files that
+# are written keep them.
+proc read_core_spef { file corners } {
+  set source [open $file]
+  set kept [open $file.core w]
+  set block_lines {}
+  set in_net 0
+  set port_net 0
+  while { [gets $source line] >= 0 } {
+    if { [string match {\*D_NET *} $line] } {
+      set in_net 1
+      set port_net 0
+      set block_lines [list $line]
+      continue
+    }
+    if { !$in_net } {
+      puts $kept $line
+      continue
+    }
+    lappend block_lines $line
+    if { [string match {\*P *} $line] } { set port_net 1 }
+    if { $line eq "*END" } {
+      if { !$port_net } { puts $kept [join $block_lines \n] }
+      set in_net 0
+    }
+  }
+  close $source
+  close $kept
+  foreach corner $corners { read_spef -corner $corner $file.core }
+}
+
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}   ;# spread of the kit's max and min rule sets about nominal

@@ -143,7 +143,7 @@ puts "router markers: $markers"
 
 # REPORTS
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-foreach corner {slow fast scan_slow scan_fast} {
+foreach corner $scenes {
   set scene [sta::find_corner $corner]
   puts [format "extracted, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $corner \
     [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \

@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+guard_macro_hold
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 # PARASITICS BY CORNER
@@ -22,13 +23,13 @@ proc read_corner_parasitics { folder } {
     set spef [open $folder/$corner.spef w]
     puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $spef
-    read_spef -corner $corner $folder/$corner.spef
-    read_spef -corner scan_$corner $folder/$corner.spef
+    if { $corner ni $::flow_corners } { continue }
+    read_core_spef $folder/$corner.spef [list $corner scan_$corner]
   }
 }
 proc report_slack { title } {
   set failing 0
-  foreach corner {slow fast scan_slow scan_fast} {
+  foreach corner $::scenes {
     set scene [sta::find_corner $corner]
     set setup [expr { 1e9 * [sta::worst_slack_scene $scene max] }]
     set hold [expr { 1e9 * [sta::worst_slack_scene $scene min] }]
@@ -69,8 +70,9 @@ set limits [limit_violations $::env(OUT)/electrical_routed.rpt]
 puts "slew, capacitance and fanout violations: $limits"
 
 # REPAIR ON THE ROUTED DESIGN
-# What still fails at either corner is mended on the corner parasitics, and the router then joins the
-# changed cells. The fill cells give way and come back.
+# What still fails at the loaded corner is mended on its parasitics, and the router then joins the
+# changed cells. The fill cells give way and come back. Hold repair mends the ends that miss its
+# margin and pads no others, since the extraction is final here.
 proc route_changes {} {
   detailed_route -output_drc $::env(OUT)/drc.rpt -or_seed $::route_seed -verbose 1 -skip_antennas \
     -bottom_routing_layer Metal1 -top_routing_layer $::clock_trunk_layer
@@ -78,9 +80,11 @@ proc route_changes {} {
 for { set round 1 } { ($failing || $limits) && $round <= 2 } { incr round } {
   remove_fill_cells
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -max_utilization $repair_max_utilization
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  if { "slow" in $flow_corners } {
+    repair_design -slew_margin $slew_margin -max_utilization $repair_max_utilization
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+  }
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $repair_max_utilization
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental
   route_changes

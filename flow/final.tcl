@@ -49,12 +49,12 @@ dict for { corner scale } $corner_capacitance {
   set spef [open $reports/${top}_$corner.spef w]
   puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
   close $spef
-  read_spef -corner $corner $reports/${top}_$corner.spef
-  read_spef -corner scan_$corner $reports/${top}_$corner.spef
+  if { $corner ni $flow_corners } { continue }
+  read_core_spef $reports/${top}_$corner.spef [list $corner scan_$corner]
 }
 
 # TIMING
-foreach corner {slow fast scan_slow scan_fast} {
+foreach corner $scenes {
   set scene [sta::find_corner $corner]
   puts [format "final, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $corner \
     [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
@@ -77,15 +77,19 @@ set core_sinks [tree_sinks [lmap name {clock_tap_south_west clock_tap_north_west
 lassign [spread [lmap pin $core_sinks { expr { [get_property $pin arrival_max_rise] - $pad_late } }]] low high
 puts [format "clk_core, slow corner: %d clock pins, insertion %.3f to %.3f ns from the pad, skew %.3f ns" \
   [llength $core_sinks] $low $high [expr { $high - $low }]]
-lassign [spread [lmap pin $core_sinks { expr { [get_property $pin arrival_min_rise] - $pad_early } }]] low high
-puts [format "clk_core, fast corner: insertion %.3f to %.3f ns from the pad, skew %.3f ns" $low $high [expr { $high - $low }]]
+if { "fast" in $flow_corners } {
+  lassign [spread [lmap pin $core_sinks { expr { [get_property $pin arrival_min_rise] - $pad_early } }]] low high
+  puts [format "clk_core, fast corner: insertion %.3f to %.3f ns from the pad, skew %.3f ns" $low $high [expr { $high - $low }]]
+}
 set port_sinks [tree_sinks [list [$block findNet clock_port_root]]]
 foreach { corner property } {slow arrival_max_rise fast arrival_min_rise} {
+  if { $corner ni $flow_corners } { continue }
   lassign [spread [lmap pin $port_sinks { get_property $pin $property }]] low high mean
   puts [format "clk_port, %s corner: %d registers, %.3f to %.3f ns, mean %.3f, furthest from the mean %.3f ns" \
     $corner [llength $port_sinks] $low $high $mean [expr { max($high - $mean, $mean - $low) }]]
 }
 foreach { corner property } {slow arrival_max_rise fast arrival_min_rise} {
+  if { $corner ni $flow_corners } { continue }
   puts [format "clk_port_o, %s corner: %.3f ns at the mux, %.3f ns at the pad" $corner \
     [get_property [get_pins u_core.u_clkrst.u_port_clkmux.u_cell/X] $property] [get_property [get_pins u_pad_clk_port/pad] $property]]
 }

@@ -9,9 +9,10 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+guard_macro_hold
 
 proc report_slack { title } {
-  foreach corner {slow fast scan_slow scan_fast} {
+  foreach corner $::scenes {
     set scene [sta::find_corner $corner]
     puts [format "%s, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $title $corner \
       [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
@@ -67,8 +68,10 @@ set reports $::env(OUT)
 estimate_parasitics -global_routing
 report_slack "checkpoint"
 report_design_area
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 5 > $reports/hold_fast.rpt
+foreach corner $flow_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 > $reports/hold_$corner.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 foreach net {clock_root clock_spine_west clock_spine_east} {
   catch { puts "$net: [grt::route_layer_lengths [$block findNet $net]]" }
