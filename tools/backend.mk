@@ -13,29 +13,33 @@ GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/s
 .PHONY: cts route final views
 
 # BACK-END STAGES
-# As the layout stages, with both corners' Liberty and the kit's folders in the environment.
+# As the layout stages, with the corners' Liberty and the kit's folders in the environment. A stage
+# names its script and the corners that it loads: repairs load one corner at a time, the slow one for
+# design rules, setup and hold, then the fast one for hold alone.
 define backend_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(2)
-	@$(SIGNATURE) $$@ flow/$(1).tcl $(BACKEND_SCRIPTS) $(2) $(SDC_FILE) $(wildcard flow/constraints/*.sdc) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+	@$(SIGNATURE) $$@ flow/$(3).tcl $(BACKEND_SCRIPTS) $(2) $(SDC_FILE) $(wildcard flow/constraints/*.sdc) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) corners $(4)
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	@mkdir -p $$(@D)
 	@start=$$$$(date +%s%N); \
-	IN=$(2) OUT=$$(@D) SDC_FILE=$(SDC_FILE) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	IN=$(2) OUT=$$(@D) CORNERS="$(4)" SDC_FILE=$(SDC_FILE) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $$(@D)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $$(@D)/$(1).log flow/$(3).tcl > /dev/null 2>&1 \
 	  || { tail -30 $$(@D)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" | tee $$(@D)/runtime.txt
 endef
 
-$(eval $(call backend_stage,cts,$(BACKEND_INPUT)))
-$(eval $(call backend_stage,cts_repair,$(BUILD)/cts/$(TOP).odb))
-$(eval $(call backend_stage,global_route,$(BUILD)/cts_repair/$(TOP).odb))
-$(eval $(call backend_stage,detail_route,$(BUILD)/global_route/$(TOP).odb))
-$(eval $(call backend_stage,eco,$(BUILD)/detail_route/$(TOP).odb))
-$(eval $(call backend_stage,final,$(BUILD)/eco/$(TOP).odb))
+$(eval $(call backend_stage,cts,$(BACKEND_INPUT),cts,slow fast))
+$(eval $(call backend_stage,cts_repair,$(BUILD)/cts/$(TOP).odb,cts_repair,slow))
+$(eval $(call backend_stage,cts_hold,$(BUILD)/cts_repair/$(TOP).odb,cts_repair,fast))
+$(eval $(call backend_stage,global_route,$(BUILD)/cts_hold/$(TOP).odb,global_route,slow))
+$(eval $(call backend_stage,detail_route,$(BUILD)/global_route/$(TOP).odb,detail_route,slow))
+$(eval $(call backend_stage,eco,$(BUILD)/detail_route/$(TOP).odb,eco,slow))
+$(eval $(call backend_stage,eco_hold,$(BUILD)/eco/$(TOP).odb,eco,fast))
+$(eval $(call backend_stage,final,$(BUILD)/eco_hold/$(TOP).odb,final,slow))
 
-cts: $(BUILD)/cts_repair/$(TOP).odb
+cts: $(BUILD)/cts_hold/$(TOP).odb
 route: $(BUILD)/detail_route/$(TOP).png
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
@@ -67,8 +71,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb $(BUILD)/final/sealring.gds
 # Each corner's Liberty is written in a session of its own, because with several corners loaded the
 # fast view takes the slow clock-to-output. The typical view reads the nominal extraction.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc \
-	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) $(VIEWS)/$(TOP).gds
+VIEW_MODES := func scan bist
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
+	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) \
+	$(foreach m,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(m).sdc) $(VIEWS)/$(TOP).gds
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(@D) && cp $< $@
@@ -80,8 +86,14 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/final/$(TOP).odb flow/vie
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(BUILD)/final/$(TOP).odb flow/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v &: $(BUILD)/final/$(TOP).odb flow/views.tcl
 	@mkdir -p $(@D)
 	@IN=$(BUILD)/final/$(TOP).odb VIEW=design OUT=$(@D) SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_design.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_design.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final/$(TOP).odb flow/views.tcl $(MODE_SDC)
+	@mkdir -p $(@D)
+	@IN=$(BUILD)/final/$(TOP).odb VIEW=mode MODE=$* OUT=$(@D) SDC_FILE=flow/constraints/$*.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$*_sdc.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(@D)/views_$*_sdc.log; exit 1; }
