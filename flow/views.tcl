@@ -33,5 +33,16 @@ if { $view eq "design" } {
   set_propagated_clock [all_clocks]
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
   write_verilog -remove_cells [concat $filler_cells $decap_cells $antenna_diode] $out/$top.v
-  write_sdc -map_hpins $out/$top.sdc
+  write_verilog -include_pwr_gnd $out/${top}_physical.v
+}
+
+# ONE MODE
+# The constraints of each mode, written out flat in a session of their own
+if { $view eq "mode" } {
+  foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+  read_db $::env(IN)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  write_sdc -map_hpins $out/${top}_$::env(MODE).sdc
 }
