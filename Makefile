@@ -2,7 +2,7 @@ BUILD ?= build
 CONFIG := signoff/yreka_sfr.toml
 SHELL := /bin/bash
 
-.PHONY: all ci bench early layout-check model signoff views picture prescale-proof clean
+.PHONY: all ci bench early layout-check model signoff views picture ir-maps prescale-proof clean
 
 all: place
 
@@ -28,6 +28,13 @@ layout-check: place
 # Generated: a reduced copy of the layout stage's own image
 picture: $(BUILD)/final/$(TOP).png
 	convert $< -resize 600x600 -strip doc/images/$(TOP).png
+
+# IR DROP PICTURES
+# Generated: one picture of each rail's static drop, from the voltage files of the last whole sign-off
+ir-maps:
+	for net in VDD VSS; do \
+	  python3 flow/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $$net doc/images/ir_$$net.png || exit 1; \
+	done
 
 # PROTOCOL MODELS, OUTSIDE CI
 model:
