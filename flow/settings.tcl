@@ -25,7 +25,7 @@ set track_pitch {0.48 0.42}             ;# x and y on Metal1 to Metal5, on the c
 # POWER GRID
 set ring_width 10.0
 set ring_spacing 5.0                    ;# wide TopMetal2 wires need 5 um
-set ring_offset 4.0
+set ring_offset 6.0                       ;# over 5 um from the keep-out's TopMetal2 blockage, or the grid tool cuts the ring there
 set strap_width 6.0
 set strap_pitch 100.0
 set trunk_gap 40.0                      ;# clear TopMetal1 for the clock trunk and each riser
