@@ -8,9 +8,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/yreka_sfr
 CHECKS_OUT := $(BUILD)/checks
 RESET_RTL ?= $(RTL_FILES)
 
-.PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist layout-final
+.PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist bist-timed layout-final
 
-checks: scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist layout-final
+checks: scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist bist-timed layout-final
 
 # KIT MODELS
 # The macros' functional models, and cells without their specify blocks: the simulations are zero-delay.
@@ -87,6 +87,74 @@ bist-netlist:
 	grep -E "^(test |BENCH|[0-9]+ errors)|error:" $(CHECKS_OUT)/bist_netlist.log | head -30; \
 	test $$status = 0 && test "$$(grep -v '^poppy: warning' $(CHECKS_OUT)/bist_netlist.log | grep -E '^BENCH (PASS|FAIL)$$' | tail -1)" = "BENCH PASS" \
 	  || { echo "memory BIST: FAIL, see $(CHECKS_OUT)/bist_netlist.log"; exit 1; }
+
+# TIMED MEMORY BIST ON THE NETLIST
+# The kit's timed models take an SDF that OpenROAD's timer writes from sign-off's parasitics, in a
+# session of its own for each corner, with the slow corner's maximum and the fast corner's minimum
+# delays. The simulator annotates no two-state run, so this one runs in four states: the macros'
+# arrays start at zero (--x-initial 0) and the registers at X until the first reset. Timing checks
+# only report, and every row of the report outside the reset windows that the wrapper prints fails.
+# The SDF is written under func.sdc, whose case analysis holds for the whole bench run, where
+# bist.sdc holds the BIST flag at 1, which the bench sets only for the March test. The timer writes
+# the same delays under both.
+BIST_TIMED_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+BIST_TIMED_DELAYS.slow_1p08V_125C := MAXIMUM
+BIST_TIMED_DELAYS.fast_1p32V_m40C := MINIMUM
+TIMED_SIM_FLAGS := --timescale 1ns/1ps --threads 3 --x-initial 0 $(addprefix -v ,$(SIM_MODELS)) checks/layout_cells.v
+BIST_TIMED_WINDOWS := BEGIN { windows = 0 } \
+  FNR == NR { if ($$0 ~ /^reset window /) { split($$0, w, " "); start[windows] = w[3] * 1000; stop[windows] = w[6] * 1000; windows++ } next } \
+  FNR == 1 { if ($$1 != "t" || NF != 8) unread++; next } \
+  NF != 8 || $$1 !~ /^[0-9]+$$/ { unread++; next } \
+  { held = 0; for (i = 0; i < windows; i++) if ($$1 + 0 >= start[i] && $$1 + 0 <= stop[i]) held = 1; \
+    if (held) { inside++; kinds[$$4 " " $$3]++ } else { outside++; if (outside <= 10) print "  outside: " $$0 } } \
+  END { printf "timing checks: %d violations, %d in %d reset windows, %d outside, %d rows unread\n", inside + outside, inside, windows, outside, unread; \
+    for (kind in kinds) printf "  in reset windows: %d %s\n", kinds[kind], kind; \
+    exit (unread > 0 || outside > 0 || windows == 0) }
+
+bist-timed:
+	@mkdir -p $(CHECKS_OUT)
+	@test -r $(CHECK_NETLIST) -a -r $(CHECK_DEF) || { echo "timed memory BIST: FAIL, cannot read $(CHECK_NETLIST) and $(CHECK_DEF)"; exit 1; }
+	@failed=0; \
+	$(foreach c,$(BIST_TIMED_CORNERS),\
+	base=$(CHECKS_OUT)/bist_timed.$(c); rm -f $$base.sdf $$base.standin.sdf $$base.tchk.tsv; \
+	echo "timed memory BIST, $(c), $(BIST_TIMED_DELAYS.$(c)) delays, on $(CHECK_NETLIST)"; \
+	start=$$(date +%s); \
+	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=flow/constraints/func.sdc CORNER=$(c) \
+	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef SDF=$$base.sdf STANDIN_SDF=$$base.standin.sdf \
+	openroad -no_splash -threads 4 -exit checks/bist_timed_sdf.tcl > $$base.sdf.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|parasitics|antenna|SDF entries|macro stand-ins|      )" $$base.sdf.log; \
+	echo "SDF run time $$(( $$(date +%s) - start )) s"; \
+	expected=$$(sed -n 's/^SDF entries left unapplied: \([0-9]*\)$$/\1/p' $$base.sdf.log); \
+	if test $$status != 0 || test -z "$$expected" || ! grep -q "^PASS  SDF" $$base.sdf.log; then \
+	  echo "timed memory BIST, $(c): FAIL, no SDF, see $$base.sdf.log"; failed=1; \
+	else \
+	  { echo "note: timed simulation, $(c) SDF at $(BIST_TIMED_DELAYS.$(c)) delays, period 10 ns"; \
+	    echo "note: BIST reads through A_BIST_CLK are unannotated, because the macros' Liberty has no arc for them:"; \
+	    echo "note: each macro's A_CLK to A_DOUT delay stands in for that read, from $$base.standin.sdf"; \
+	    echo "note: the macros' checks are annotated from the same file, without the conditions that the timer writes"; \
+	    echo "note: timing checks report without turning outputs to X"; } > $$base.log; \
+	  start=$$(date +%s); \
+	  $(SIMULATOR) $(TIMED_SIM_FLAGS) --top yreka_sfr_tb --top bist_timed_sdf +incdir+tb tb/yreka_sfr_tb.sv \
+	    checks/bist_timed_sdf.sv $(CHECK_NETLIST) +test=bist +period_ns=10 +sdf=$$base.sdf \
+	    +standin_sdf=$$base.standin.sdf +delays=$(BIST_TIMED_DELAYS.$(c)) -tchk_report $$base.tchk.tsv \
+	    >> $$base.log 2>&1; status=$$?; \
+	  echo "simulation run time $$(( $$(date +%s) - start )) s"; \
+	  grep -E "^(test |BENCH|[0-9]+ errors|reset window|\[tchk\])|error:" $$base.log | head -30; \
+	  unapplied=$$(sed -n "s|^poppy: warning: $$base.sdf: \([0-9]*\) entries were not applied$$|\1|p" $$base.log); \
+	  reported=$$(sed -n 's/^\[tchk\] timing checks (report-only, unit 1ps): \([0-9]*\) violation.*/\1/p' $$base.log); \
+	  messages=$$(grep -iE "sdf" $$base.log | grep -vE "^note: |^SDF $$base\.(standin\.)?sdf, [A-Z]+ delays, on |^poppy: warning: $$base\.sdf: [0-9]+ entries were not applied$$"); \
+	  echo "SDF entries not applied: $${unapplied:-0}, expected $$expected"; \
+	  test -z "$$messages" || echo "$$messages" | head -10; \
+	  rows=$$(( $$(cat $$base.tchk.tsv 2>/dev/null | wc -l) - 1 )); \
+	  awk -F'\t' '$(BIST_TIMED_WINDOWS)' $$base.log $$base.tchk.tsv; checks=$$?; \
+	  test $$status = 0 \
+	    && test "$$(grep -E '^BENCH (PASS|FAIL)$$' $$base.log | tail -1)" = "BENCH PASS" \
+	    && test "$${unapplied:-0}" = "$$expected" && test -z "$$messages" \
+	    && test -n "$$reported" && test "$$reported" = "$$rows" && test $$checks = 0 \
+	    && echo "timed memory BIST, $(c): PASS" \
+	    || { echo "timed memory BIST, $(c): FAIL, see $$base.log"; failed=1; }; \
+	fi; )\
+	test $$failed = 0 || { echo "timed memory BIST: FAIL"; exit 1; }
 
 # FLOORPLAN AND SCAN TARGETS ON THE ROUTED LAYOUT
 layout-final:
