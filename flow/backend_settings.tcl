@@ -2,6 +2,10 @@
 set clock_trunk_cell sg13g2_buf_16       ;# root, spine drivers and quadrant taps
 set clock_port_cell sg13g2_buf_8          ;# root of the port clock tree beside its mux
 set clock_gate_cell sg13g2_buf_2          ;# a group of eight registers behind a clock gate
+set clock_gate_strong_cell sg13g2_buf_4
+set clock_gate_slew 0.15                  ;# ns at the slow corner, before routing
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_padding 1                  ;# free sites each side before routing, for the double-width GCLK wire
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_delay_step 0.2                  ;# about the delay cell's own at the slow corner
 set clock_trim_cell sg13g2_buf_2

@@ -213,6 +213,29 @@ clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] -sink_clu
   -max_skew $clock_tree_skew -apply_ndr none
 detailed_placement
 
+# CLOCK GATE BUFFER SIZES
+# A buf_2 serves most groups of eight registers. Sign-off holds every clock pin to 150 ps at the
+# typical corner, which these nets reach at about 240 ps at the slow one, so a gate buffer whose
+# estimated slew at its registers passes clock_gate_slew becomes a buf_4. The tap balance below
+# sees the new sizes.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+  if { ![string match clock_gate_*_buffer [$inst getName]] } { continue }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    set worst [expr { max($worst, [get_property [get_pins [$iterm getName /]] slew_max]) }]
+  }
+  if { $worst > $clock_gate_slew } {
+    $inst swapMaster [$db findMaster $clock_gate_strong_cell]
+    incr upsized
+  }
+}
+puts "clock gate buffers made $clock_gate_strong_cell for slew: $upsized"
+detailed_placement
+
 # SPI CLOCK IN TEST MODE
 # The SPI tree below its mux is about a third as deep as the core tree, so in test mode its mux takes
 # clk_core from the tap of its quadrant, which brings the SPI registers within the core's spread.

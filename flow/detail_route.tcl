@@ -51,6 +51,16 @@ set near_clock [dict create]
 foreach box $clock_cells {
   dict lappend near_clock [expr { [$box yMin] / $row_height }] [list [expr { [$box xMin] - $clearance }] [expr { [$box xMax] + $clearance }]]
 }
+
+# The clock gates keep the free sites that placement left beside them, for the GCLK wire
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set near_gate [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $clock_gate_master } { continue }
+  set box [$inst getBBox]
+  dict lappend near_gate [expr { [$box yMin] / $row_height }] \
+    [list [expr { [$box xMin] - $clock_gate_padding * $site_width }] [expr { [$box xMax] + $clock_gate_padding * $site_width }]]
+}
 set cleared 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ni $decap_cells } { continue }
@@ -63,12 +73,17 @@ foreach inst [$block getInsts] {
       if { [$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1] } { set beside 1 }
     }
   }
+  if { [dict exists $near_gate $row] } {
+    foreach span [dict get $near_gate $row] {
+      if { [$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1] } { set beside 1 }
+    }
+  }
   if { $beside } {
     odb::dbInst_destroy $inst
     incr cleared
   }
 }
-puts "decaps taken out beside clock tree cells: $cleared"
+puts "decaps taken out beside clock tree cells and clock gates: $cleared"
 puts "decap cells: [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^sg13g2_decap}]] of $decap_count gaps"
 
 # FILLER CELLS
@@ -135,6 +150,50 @@ for { set round 1 } { [llength $stray] > 0 && $round <= 2 } { incr round } {
   set stray [stray_nets $::env(OUT)/$top.def]
 }
 if { [llength $stray] > 0 } { error "signal nets on $clock_trunk_layer: $stray" }
+
+# CLOCK WIRE TAPERS
+# A clock net with a non-default rule should leave it only to reach a pin. Where the router ran a
+# default-width stretch longer than one cell row (up to 15 um in trial routes, beside crowded pins),
+# the net loses its wire and is routed again ahead of the others, up to two rounds.
+proc long_tapers { limit } {
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$::block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" } { continue }
+    $decoder begin [$net getWire]
+    set rule NULL
+    set previous ""
+    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
+        set rule NULL
+        set previous ""
+      } elseif { $op == $odb::dbWireDecoder_RULE } {
+        set rule [$decoder getRule]
+      } elseif { $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA } {
+        set previous ""
+      } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+        set point [lrange [$decoder getPoint] 0 1]
+        if { $previous ne "" && $rule eq "NULL" } {
+          set length [expr { abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1]) }]
+          if { $length > $limit * $::dbu } { dict set found [$net getName] 1 }
+        }
+        set previous $point
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set row_length [expr { double($row_height) / $dbu }]
+set tapered [long_tapers $row_length]
+for { set round 1 } { [llength $tapered] > 0 && $round <= 2 } { incr round } {
+  puts "clock nets with default-width stretches over $row_length um: $tapered"
+  global_route -start_incremental
+  foreach name $tapered { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options -first_nets $tapered
+  set tapered [long_tapers $row_length]
+}
+puts "clock nets with default-width stretches over $row_length um: [llength $tapered] left [join $tapered]"
 
 # CHECKPOINT
 write_db $::env(OUT)/$top.odb

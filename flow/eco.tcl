@@ -9,6 +9,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 guard_macro_hold
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
+set_placement_padding -masters $clock_gate_master -left $clock_gate_padding -right $clock_gate_padding
 
 # PARASITICS BY CORNER
 # The kit's extraction rules are nominal. Each corner reads the same extraction with the capacitance

@@ -32,6 +32,12 @@ set_net_routing -layers $signal_layers [lmap net [$block getNets] { expr { [$net
 set_net_routing -layers $clock_trunk_layer clock_root
 set_net_routing -layers $clock_branch_layer-$clock_trunk_layer {clock_spine_west clock_spine_east}
 
+# CLOCK GATE ROOM
+# A register abutting a clock gate's GCLK pin made the double-width clock wire taper for 5.9 um into
+# it (run S6), so each gate keeps a free site on either side from here on.
+set_placement_padding -masters $clock_gate_master -left $clock_gate_padding -right $clock_gate_padding
+detailed_placement -max_displacement $max_displacement
+
 # GLOBAL ROUTE
 # Overflow stops the stage here, with the congestion report beside the log.
 global_route -congestion_report_file $::env(OUT)/congestion.rpt -guide_file $::env(OUT)/route.guide -verbose
