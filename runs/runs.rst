@@ -9,27 +9,42 @@ the keep-out. A dash means the stage did not produce the figure.
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
 run    change                          stage reached      WNS ns   TNS ns   hold ns  overflow  DRC    area (util.)   record
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
-P1     first placement, not timing     detailed place     -4.29    -294     -        135% *    -      -              [1]
+P1     first placement, not timing     detailed place     -4.29    -294     -        135% \*   -      -              [1]
        driven
 P2     timing-driven placement         detailed place     -1.98    -16.6    -0.50    0.094     -      50.9%          [1]
 P3     scan heads false in func mode,  detailed place     +1.45    0.00     -0.50    0.094     -      50.9%          [1]
        no chain starts on SPI flop
-R1     first routed chip, sign-off     GDS, sign-off      +0.65    0.00     -1.32    0 **      7.5M   50.9%          [2]
+R1     first routed chip, sign-off     GDS, sign-off      +0.65    0.00     -1.32    0 \*\*    7.5M   50.9%          [2]
        run S1                          (scan)
-R2     distinct buffer names, scan     GDS, sign-off      +0.54    0.00     +0.14    0 **      -      52%            [3]
+R2     distinct buffer names, scan     GDS, sign-off      +0.54    0.00     +0.14    0 \*\*    -      52%            [3]
        mode repaired, slew margin      groups
-R3     test clock muxes fed from pad   GDS, sign-off      +0.67    0.00     +0.13    0 **      -      52%            [3]
+R3     test clock muxes fed from pad   GDS, sign-off      +0.67    0.00     +0.13    0 \*\*    -      52%            [3]
        and tap, fill on a grid         groups
-S2     scan_en_i tester budget, hold   GDS, whole         met      0.00     met      0 **      open   52%            [3]
+S2     scan_en_i tester budget, hold   GDS, whole         met      0.00     met      0 \*\*    open   52%            [3]
        kept; whole sign-off            sign-off
-S3     fill on grid, bank pair gap,    GDS, whole         met      0.00     met      0 **      1      52%            [4]
+S3     fill on grid, bank pair gap,    GDS, whole         met      0.00     met      0 \*\*    1      52%            [4]
        diode-first antennas            sign-off
 P4     quiet time and hold-back        detailed place     +1.42    0.00     -0.46    -         -      51.1%          [5]
        rules, lockup latches
-S4     decaps, diodes at gates,        GDS, whole         +0.88    0.00     +0.089   0 **      0      51.9%          [5]
+S4     decaps, diodes at gates,        GDS, whole         +0.88    0.00     +0.089   0 \*\*    0      51.9%          [5]
        typical views                   sign-off
-S5     chains by clock net, stray      GDS, whole         +0.42    0.00     +0.12    0 **      0      52.4% ***      [6]
+S5     chains by clock net, stray      GDS, whole         +0.42    0.00     +0.12    0 \*\*    0      52.4% \*\*\*    [6]
        nets rerouted, macro guard      sign-off
+W1     power, IR and EM of S5's        sign-off power     -        -        -        -         -      52.4% \*\*\*    [7]
+       layout in the workload window   and ir
+T1     one corner a session, hold      routed (flow)      -4.17    -85.7    +0.034   0 \*\*    0      52.2% \*\*\*    [8]
+       margin 0.03 ns, macros 0.1
+T2     T1, flow timing without the     routed (flow)      +0.58    0.00     +0.024   0 \*\*    0      52.1% \*\*\*    [8]
+       bond pad nets' parasitics
+T3     T2 and power recovery after     routed (flow)      +0.07    0.00     +0.070   0 \*\*    0      52.0% \*\*\*    [8]
+       setup repair (dropped)
+T4     T2, buf_2 behind clock gates    routed (flow)      +0.25    0.00     +0.071   0 \*\*    0      52.0% \*\*\*    [8]
+T5     T4, routed hold repair mends    routed (flow)      +0.25    0.00     +0.032   0 \*\*    0      51.9% \*\*\*    [8]
+       missed ends only
+S6     T5, VSS ring closed at the      GDS, whole         +0.74    0.00     +0.014   0 \*\*    0      51.9% \*\*\*    [9]
+       keep-out; release bars          sign-off (FAIL)
+S7     S6, clock gate buffers sized    GDS, whole         +0.53    0.00     +0.0001  0 \*\*    0      51.9% \*\*\*    [9]
+       for slew, clock wires rerouted  sign-off
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
 
 \** Global-route overflow; the router left no marker, and the 7.5 million DRC errors are all in the metal fill.
@@ -38,9 +53,15 @@ S5     chains by clock net, stray      GDS, whole         +0.42    0.00     +0.1
 
 \*** Routed, by the project's layout check; the sign-off's own figure over the whole core is 51.2%.
 
+Trials T1 to T5 give the flow's own timing on its corner-scaled extraction (setup at the slow
+corner, hold at the fast corner after the last repair) and the router's own check for DRC, not
+the kit's deck. In T1 the bond pad nets carried 1.6 pF of extracted parasitics, which sign-off
+does not annotate; record [8] gives the cause.
+
 [1] `First placement of the full design`_ below. [2] `First routed chip and first sign-off`_ below.
 [3] `Closing the back end`_ below. [4] `Third sign-off`_ below. [5] `Protocol rules, lockup latches
-and decaps`_ below. [6] `Fifth sign-off`_ below.
+and decaps`_ below. [6] `Fifth sign-off`_ below. [7] `Power in the measuring window`_ below.
+[8] `Routed utilization`_ below. [9] `Sixth and seventh sign-offs, with the release bars`_ below.
 
 First placement of the full design
 ----------------------------------
@@ -290,3 +311,191 @@ the core less the keep-out against 52%, where placement left 51.1%. The outline 
 the area must come back from the back end. The hold repair keeps 0.1 ns of margin on every
 endpoint, which only the macro inputs need; a smaller margin elsewhere is the next run, not yet
 made. Utilization stands open in the pending list.
+
+
+Power in the measuring window
+-----------------------------
+
+Until S5 the power check took the activity of the whole workload run, so bring-up, warm-up and
+drain diluted the peak workload's power, and the IR figure at 1.25 times and the supply EM
+shares inherited that average. The workload run now prints the bounds of its measuring window
+(``FIGURE window_start_ns`` and ``window_end_ns``, 55,975 ns to 95,975 ns), where every port
+carries minimum-length packets at line rate both ways, and ``[power]`` in the sign-off
+configuration takes its activity from that window alone. W1 reran power and ir on S5's layout,
+and the IR and EM scripts on its files.
+
+==========================================  ==================  ==================
+figure (S5's layout, typical corner)        whole run (S5)      window (W1)
+==========================================  ==================  ==================
+power                                       58.0 mW             112.8 mW
+of it in the pads                           28.6 mW             72.0 mW
+core: clock, registers, logic, macros       29.4 mW             40.8 mW
+static drop VDD / VSS at the workload       -                   3.57 / 3.19 mV
+static drop VDD / VSS at 1.25 times         0.28% / 0.26%       0.37% / 0.33%
+worst supply EM share, at 1.25 times        82%                 109% (VSS Metal1)
+worst supply EM share, at the workload      -                   87% (VSS Metal1)
+==========================================  ==================  ==================
+
+The EM script had applied the 1.25 factor of the IR target to the currents as well. The
+specification sets the EM budget at the peak workload, so the script now judges the currents
+at the workload, as sign-off gives them, and lists the worst segment or via of every layer. At
+the workload the worst share is 87%, a Metal1 piece where the solver joins a cell's supply pin to
+its rail, 15 um west of a VSS strap at x = 2,236 um (0.078 mA; the 0.44 um rail itself carries it
+at 51% of its budget). Every other layer stays under 14%.
+
+The same window at the other corners, on S5's layout (runs of the power check alone):
+
+=====================  ==========  ===========  ===========  =================
+corner                 power       pads         core         core current
+=====================  ==========  ===========  ===========  =================
+slow, 1.08 V, 125 C    91.0 mW     57.9 mW      33.1 mW      30.6 mA
+typical, 1.20 V, 25 C  112.8 mW    72.0 mW      40.8 mW      34.0 mA
+fast, 1.32 V, -40 C    139.0 mW    88.5 mW      50.5 mW      38.3 mA
+=====================  ==========  ===========  ===========  =================
+
+The IR and EM figures use the typical corner, the supply that the chip runs at; the plan
+(section Power grid) gives the reasons.
+
+
+Routed utilization
+------------------
+
+On S5's layout placement left 51.1% of the core less the keep-out, and the routed layout held
+52.4% against 52%. The area that each class of cells holds, from ``runs/area_classes.tcl`` on
+each stage's DEF (classes by instance name; fill, decap, tap and antenna cells do not count):
+
+=================================  ===========  ============  ===========  ============
+class, um2 (cells)                 S5 placed    S5 routed     S7 placed    S7 routed
+=================================  ===========  ============  ===========  ============
+macros                             907,553      907,553       907,553      907,553
+synthesized logic                  1,011,599    1,011,263     1,011,599    1,011,181
+placement buffers (timing-driven)  62,504       59,899        62,504       53,886
+repair buffers                     4,275        7,840         4,275        7,417
+clock tree and trunk               -            13,118        -            15,450
+clock gate buffers                 -            14,457 (996)  -            10,467 (996)
+hold cells                         -            20,731        -            11,333
+                                                (2,040)                    (867)
+lockup latches and tie cells       4,246        4,232         4,246        4,232
+total                              1,990,176    2,039,092     1,990,176    2,021,518
+utilization                        51.1%        52.4%         51.1%        51.9%
+=================================  ===========  ============  ===========  ============
+
+Hold cells by the endpoints that they reach through further buffers (S5 routed, S7 routed):
+
+====================================  ==============  ==============
+endpoint                              S5              S7
+====================================  ==============  ==============
+scan inputs (SCD)                     638 (4,819)     19 (191)
+port boundary registers               430 (5,396)     255 (3,948)
+port boundary registers and SCD       148 (1,566)     69 (1,085)
+other registers                       423 (4,160)     143 (1,776)
+SRAM functional pins                  181 (2,067)     169 (1,805)
+SRAM BIST pins                        189 (2,267)     150 (1,762)
+pads                                  31 (457)        62 (766)
+====================================  ==============  ==============
+
+In S5 the routed-design repair added 1,073 of the 2,040 hold cells. It timed both corners in
+one session, and setup repair at the slow corner read the link inputs 2 to 5 ns late, because
+the extraction puts 1.6 pF on each bond pad's net at the pad cell's pin, where sign-off's
+extraction annotates nothing. Setup repair then took out hold cells on those inputs, hold repair
+put them back, and each round padded every endpoint under the 0.1 ns margin, most of them the
+scan inputs. The fixes, judged one at a time on full routed trials (T1 to T5):
+
+- T1: repairs load one corner per session, design rules, setup and hold at the slow corner and
+  hold alone at the fast corner. The hold margin is 0.03 ns, and the macro inputs keep 0.1 ns
+  through 0.07 ns of extra hold uncertainty on the macros' clock pins. 52.2%, 1,167 hold cells,
+  but the routed-design repair still ran two rounds on the link inputs.
+- T2: the flow's timing reads the corner parasitics without the nets of the top's ports. Setup
+  at the slow corner read +0.58 ns in the flow and the routed-design repair had nothing to do.
+  52.1%, 823 hold cells.
+- T3: power recovery after setup repair took 5,400 um2 of placement buffers, but hold repair
+  then added 390 more cells and the flow's setup fell to +0.07 ns. Dropped.
+- T4: buf_2 in place of buf_4 behind the clock gates, one for each group of up to eight
+  registers, saves 5,400 um2; core skew in the flow fell from 0.49 to 0.41 ns. 52.0%.
+- T5: on the routed design, hold repair mends only the ends that miss the margin. At the fast
+  corner it had padded 361 cells for 9 ends that missed by 3 ps. 51.9%, 870 hold cells.
+
+Placement itself was tried without the buffers of timing-driven placement (the repair then
+falls to the design-rule repair after placement): placed area rose by 8,800 um2, since
+synthesis's own buffers then stay, and it was not pursued.
+
+The remaining hold area is mostly real. In scan mode the tester's inputs count from the clock
+pad with a minimum delay of 0, while the port boundary registers see clk_core through the tree
+and the port clock mux, so each link input needs 2 to 4 ns of delay cells. Their functional
+hold at sign-off is then several nanoseconds positive.
+
+The routed layout holds 51.9% (S6), 0.14% under the limit, about 5,500 um2 or some 400 hold
+cells of today's average size for later ECOs. Core clock skew and insertion stay within their limits (record
+[9]).
+
+
+Sixth and seventh sign-offs, with the release bars
+--------------------------------------------------
+
+Both are whole runs of ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout with an
+empty home folder and an empty build folder. The release bars compare the figures with
+``runs/signoff.csv``, which a run may not record at the same time, so before each a run of the
+checks that give figures renewed the file on the same layout (commits ``a153024`` and
+``e03ccd1``).
+
+S6 (commit ``a153024``, the flow of T5 with the VSS ring closed) ended SIGNOFF FAIL on clocks
+alone, 29 checks passing:
+
+::
+
+   FAIL  clocks       18 of 21 items passed, 1380 s
+           fail slew/func/typ_1p20V_25C: 190.95 ps (at most 150),
+           u_core.u_rx2.u_fifo.g_entry[3].entry[27]$_DFF_PN0_/CLK; 291 of 11424 pins over
+
+The 291 pins sat behind 38 of the 996 clock gate buffers, which T4 had made buf_2. On those nets
+the slow corner's slew is about 1.6 times the typical, so the flow, which times the slow corner
+alone, now makes a gate buffer a buf_4 where its estimated slew at its registers passes 0.15 ns
+there (263 of 996; a first limit of 0.18 ns left 4 pins at 150.4 ps in a trial). The project's
+clock check also failed its pin tapers on S6: two clock gate outputs left their double-width rule
+for 5.88 um at the GCLK pin, where a register abutted the gate. Each gate now keeps a free site on
+either side from global routing on, with no decap in it, and clock nets with a default-width
+stretch longer than a cell row are routed again ahead of the others. In trials this cut five such
+nets to two; the two left are not cleared.
+
+S7 (commit ``e03ccd1``) gave **SIGNOFF PASS** with the release bars: 30 checks passed and 4 had
+nothing to judge. Its log's lines are in ``runs/s7_signoff.txt``.
+
+=============================  ==================  ==================  ==================
+item                           S5                  S6                  S7
+=============================  ==================  ==================  ==================
+verdict                        OPEN (top_layer)    FAIL (clocks)       PASS, release bars
+setup / hold slack             +0.42 / +0.12 ns    +0.74 / +0.014 ns   +0.53 / +0.0001 ns
+clock-pin slew at typical      met                 191 ps              113 ps (of 150)
+routed utilization             52.4%               51.9%               51.9%
+hold cells                     2,040               865                 867
+core clock insertion / skew    2.760 / 0.530 ns    2.569 / 0.437 ns    2.577 / 0.425 ns
+pin tapers over one row        0                   2 (5.88 um)         2 (7.98 um)
+power in the workload window   112.8 mW (W1)       113.5 mW            113.5 mW
+IR drop VDD / VSS at 1.25x     0.37% / 0.33% (W1)  0.38% / 0.32%       0.37% / 0.32%
+supply EM, worst share         87% (W1)            83%                 84%
+mutants (main bench alone)     29 of 30 (both)     28 of 30, 20 of 20  28 of 30, 20 of 20
+DRC markers, LVS               0, clean            0, clean            0, clean
+timed memory BIST              not run             passed              passed
+=============================  ==================  ==================  ==================
+
+What limits the figures of S7:
+
+- Setup (+0.53 ns, slow corner) ends in the queue manager's page link read: a register of the
+  buffer's slot counter in the south-east quadrant fans out through four levels of buffers into
+  a 256-way and-or tree of the link registers (``page_link_read[7]``) in the south-west quadrant,
+  8.4 ns of logic and wire. The next paths are the same tree's other bits.
+- Hold (+0.0001 ns, fast corner, scan and functional modes) is a one-gate path in port 0's
+  receive unit, ``assembly[20]`` to ``out_word[20]``, whose capture clock arrives 0.29 ns after
+  the launch clock on another leaf. The flow read it at about +0.03 ns and left it, since routed
+  hold repair now mends only ends that miss its margin. It meets the limit with the 50 ps of
+  uncertainty, and leaves no room for a later ECO on that path.
+- Utilization (51.9%, 3,000 um2 under the limit) is mostly the synthesized logic and the
+  macros (49.3%). Placement and the back end add 2.6% of the core, 1.4% of it the timing-driven
+  placement's buffers and 0.8% the tree, repairs and hold cells after placement.
+- Supply EM (84%) is a Metal1 piece where the solver joins a cell's supply pin to its rail near
+  a VSS strap in the spine's east half; every layer above Metal1 stays under 14%.
+
+The layout picture of S7 shows the banks in the four quadrants with the spine between them
+carrying most of the Metal3 and Metal4 wiring, the port logic along the pads, and the keep-out
+at the north-east corner empty. Not checked in S7: the kit's extra DRC rules, which sign-off
+leaves out above 10,000 cells, and the typical corner in the timed BIST simulation.
