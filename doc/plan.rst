@@ -380,7 +380,7 @@ packet link list add about 3,400 flops.
 
 At 52% the core must be at least sqrt(1,869,979 / 0.52 + 300^2) = 1,919.9 um
 square. Between the pad cells and the core we keep 40 um for the core ring
-(an 11 um gap, two 10 um rings 5 um apart, and 4 um to the core), so
+(a 9 um gap, two 10 um rings 5 um apart, and 6 um to the core), so
 the core starts 140 + 180 + 40 = 360 um inside the die edge, 362.88 um on the
 grid. The core need is therefore a die of 1,921.92 + 2 x 362.88 = 2,647.68 um,
 which is larger than the ring need, and the core sets the die.
@@ -461,9 +461,11 @@ Structure
 - Pad ring rails. Every pad cell and filler carries the core rails through the
   ring on TopMetal1, Metal5, Metal4 and Metal3, each about 16 to 18 um wide, so
   current from a supply pad spreads along the ring in the pad cells themselves.
-- Core ring. VDD and VSS rings 10 um wide with 5 um between them, 4 um outside
+- Core ring. VDD and VSS rings 10 um wide with 5 um between them, 6 um outside
   the core, on TopMetal2 along the north and south sides and TopMetal1 along the
-  east and west sides.
+  east and west sides. The keep-out's TopMetal2 blockage reaches the core's
+  north edge, and at 5 um or less from it the grid tool drops the inner (VSS)
+  ring along the keep-out, so the ring stands 6 um out.
 - Pad connections. The core ring joins the pad ring's rails at every pad on the
   layers that the pad offers at its core edge. VDD has TopMetal1 and, in the VDD
   pads, TopMetal2. VSS has no TopMetal2, so it joins on TopMetal1 and reaches the
@@ -516,8 +518,25 @@ total per rail                        4.8 mV          against 19.2 mV (1.6%)
 Pads do not share the current evenly. In the model the east-middle VDD pad
 takes 31% of its rail (21 mA at 80 mW, 26 mA at 1.25 times) and the
 east-middle VSS pad 23%, so each connection is sized from its own pad's share
-and not from the average. The sign-off IR analysis at the workload run's
-activity decides, and its figure is pending the first full layout.
+and not from the average. The sign-off IR analysis decides.
+
+Power at the peak workload. The workload run prints the bounds of its measuring
+window, where every port carries minimum-length packets at line rate both ways,
+and sign-off takes its power from that window alone. The IR and EM figures use
+the typical corner (1.20 V, 25 C):
+
+- The IR limit is a share of the supply, and the chip runs at 1.20 V. The fast
+  corner draws 1.13 times the typical core current (38.3 mA against 34.0 mA in
+  run W1), inside the 1.25 factor that the IR target applies, and its supply is
+  10% higher, so its drop is a smaller share.
+- Electromigration wears at high temperature over the mission. The fast
+  corner's extra current comes at -40 C, where the DC limits bind least, and the
+  slow corner at 125 C draws less (30.6 mA). The 125 C derating of the limits is
+  already in the 35% budget.
+
+For comparison, run W1 gives 91.0 mW at the slow corner, 112.8 mW at the
+typical and 139.0 mW at the fast corner on the same layout and window, of which
+the pads take 58 to 89 mW.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -551,8 +570,9 @@ allowance of one 10 um ring side and flows both ways along the ring and the pad
 rails. A strap carries about 2.2 mA, a via stack under a strap about 0.03 mA at
 average density against 0.7 mA for five Via1 cuts, and a VSS landing needs at
 least 8 TopVia2 cuts. The grid is set by IR, not by electromigration. The
-electromigration script checks the routed grid at the workload run's activity,
-and its figure is pending the first full layout.
+electromigration script checks the routed grid at the peak workload's currents
+from sign-off's IR analysis, against the budgets above, and lists the worst
+segment or via of every layer. Its figures are in the runs records.
 
 
 Metal5 track budget
@@ -595,7 +615,13 @@ Clock structure
   registers on all four sides, balanced to within 500 ps of their mean, and its
   forwarded branch to clk_port_o is short.
 - The SPI clock has its own small tree in the north region from spi_sck_i.
-- Clock gates are sg13g2_slgcp_1 with their test enable on scan_en.
+- Clock gates are sg13g2_slgcp_1 with their test enable on scan_en. Each gate
+  sits at the middle of its registers and drives one buffer for every group of
+  up to eight of them, a buf_2, or a buf_4 where the estimated slew at the
+  registers passes 0.15 ns at the slow corner (about 1.6 times the typical slew
+  on these nets, against sign-off's 150 ps at the typical corner). Each gate
+  keeps a free site on either side, without decap, so that its double-width
+  output wire reaches the GCLK pin.
 - Scan chains pass each clock branch once: the four quadrant taps, the port
   tree and the SPI tree, which in test mode hang on a tap. Where a chain changes
   branch, a lockup latch (sg13g2_dllrq_1, open while its clock is low) on the
@@ -653,6 +679,36 @@ budgets are taken against clk_port_fwd at its pad.
 - SPI. MOSI and CS_N change up to 45 ns after the falling SCK edge and are
   sampled on the rising one, which leaves about 4 ns after the 0.8 ns input pad.
   MISO is launched on the rising edge and has 55 ns.
+
+
+Timing repair
+~~~~~~~~~~~~~
+
+The flow repairs with one corner loaded at a time, as sign-off times them:
+design rules, setup and hold at the slow corner, then hold alone at the fast
+corner, once after the clock tree and once on the routed design. With both
+corners in one session the port clocks, which are divided from clk_core, take
+the slow corner's latency up to the divider at the fast corner too.
+
+- Hold margin. The registers are repaired to 0.03 ns. The macro inputs keep
+  the 0.1 ns of the earlier layouts, given to the repair as 0.07 ns of extra
+  hold uncertainty on the macros' clock pins. This is a flow setting, and the
+  constraints that sign-off reads do not carry it.
+- On the routed design, hold repair mends only the endpoints that miss the
+  margin. Padding endpoints that meet it narrowly took 360 cells in one trial.
+- The flow's extraction puts about 1.6 pF on each bond pad's net at the pad
+  cell's pin, where sign-off's extraction annotates nothing. With it the link
+  inputs read 2 to 5 ns late at the slow corner, and setup repair took out the
+  hold cells that scan mode needs on them. The flow's timing therefore reads
+  the corner parasitics without the nets of the top's ports.
+- In scan mode the tester's inputs count from the clock pad with a minimum
+  delay of 0 (the scan port budget), while the port boundary registers see
+  clk_core through the tree and the port clock mux. Their paths from the link
+  pads need about 2 to 4 ns of delay cells, which is most of the hold area at
+  the port boundary.
+
+The cells that each stage adds after placement, by class, and the hold cells
+by endpoint are in the runs records (Routed utilization).
 
 
 Protocol models
