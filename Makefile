@@ -2,7 +2,7 @@ BUILD ?= build
 CONFIG := signoff/yreka_sfr.toml
 SHELL := /bin/bash
 
-.PHONY: all ci bench early layout-check model signoff views picture ir-maps prescale-proof clean
+.PHONY: all ci bench early layout-check model signoff views picture ir-maps prescale-proof table-read-proof clean
 
 all: place
 
@@ -48,14 +48,19 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yreka_sfr || status=1; \
-	$(MAKE) -k checks prescale-proof || status=1; \
+	$(MAKE) -k checks prescale-proof table-read-proof || status=1; \
 	exit $$status
 
-# MUTANT PROOF
-# The surviving mutant, an inverted bit of a port policer's free-running prescaler, is proved equal
-# to the design at every output from reset.
+# MUTANT PROOFS
+# Two mutants survive the bench. An inverted bit of a port policer's free-running prescaler is proved
+# equal to the design at every output from reset. With the table macro's BIST read enable stuck at 1,
+# its output register takes a write-through word after each BIST write, and the proof shows that no
+# register reads the output at such a time in functional use.
 prescale-proof:
 	PRESCALE_DIR=$(BUILD)/checks/prescale_equivalence checks/prescale_equivalence/run.sh
+
+table-read-proof:
+	TABLE_READ_DIR=$(BUILD)/checks/table_read_equivalence checks/table_read_equivalence/run.sh
 
 clean:
 	rm -rf $(BUILD)/*
