@@ -6,6 +6,7 @@ set clock_gate_strong_cell sg13g2_buf_4
 set clock_gate_slew 0.15                  ;# ns at the slow corner, before routing
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_padding 1                  ;# free sites each side before routing, for the double-width GCLK wire
+set strap_pin_clearance 2.0               ;# um from a TopMetal1 strap's edge to a clock gate's clock pins
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_delay_step 0.2                  ;# about the delay cell's own at the slow corner
 set clock_trim_cell sg13g2_buf_2
@@ -22,6 +23,7 @@ set port_clock_spread 0.5                 ;# boundary registers about their mean
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.03
+set routed_hold_margin 0.05
 set macro_hold_uncertainty 0.12           ;# 0.07 more than the constraints' at the macro clock pins
 set slew_margin 10                        ;# percent under the Liberty limit, which sign-off extraction reaches at the macro data inputs
 set repair_max_utilization 70

@@ -37,7 +37,7 @@ proc report_slack { title } {
     puts [format "%s, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $title $corner \
       $setup [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
       $hold [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene min] }]]
-    if { $setup < 0 || $hold < 0 } { set failing 1 }
+    if { $setup < 0 || $hold < $::routed_hold_margin } { set failing 1 }
   }
   return $failing
 }
@@ -73,7 +73,8 @@ puts "slew, capacitance and fanout violations: $limits"
 # REPAIR ON THE ROUTED DESIGN
 # What still fails at the loaded corner is mended on its parasitics, and the router then joins the
 # changed cells. The fill cells give way and come back. Hold repair mends the ends that miss its
-# margin and pads no others, since the extraction is final here.
+# margin and pads no others, since the extraction is final here. That margin is wider than before
+# routing, because sign-off read up to 0.03 ns less hold than this extraction in scan mode (run S7).
 proc route_changes {} {
   detailed_route -output_drc $::env(OUT)/drc.rpt -or_seed $::route_seed -verbose 1 -skip_antennas \
     -bottom_routing_layer Metal1 -top_routing_layer $::clock_trunk_layer
@@ -85,7 +86,7 @@ for { set round 1 } { ($failing || $limits) && $round <= 2 } { incr round } {
     repair_design -slew_margin $slew_margin -max_utilization $repair_max_utilization
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
   }
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -max_utilization $repair_max_utilization
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental
   route_changes
