@@ -3,16 +3,16 @@ yreka_sfr,bench_cycles_per_word,8
 yreka_sfr,bench_latency_cycles,36
 yreka_sfr,bench_window_end_ns,95975
 yreka_sfr,bench_window_start_ns,55975
-yreka_sfr,cell_area_um2,1.11572e+06
+yreka_sfr,cell_area_um2,1.11546e+06
 yreka_sfr,core_area_um2,3.98338e+06
 yreka_sfr,die_area_um2,7.40711e+06
-yreka_sfr,excepted_endpoints,23083
+yreka_sfr,excepted_endpoints,23081
 yreka_sfr,exceptions,15
-yreka_sfr,hold_slack_ns,5.8e-05
+yreka_sfr,hold_slack_ns,0.017209
 yreka_sfr,max_delays_ns,10
 yreka_sfr,period_ns,10
-yreka_sfr,power_mw,113.487
-yreka_sfr,setup_slack_ns,0.531505
+yreka_sfr,power_mw,113.486
+yreka_sfr,setup_slack_ns,0.665962
 yreka_sfr,synth_cells,35877
-yreka_sfr,timed_endpoints,112042
-yreka_sfr,wire_length_um,3.51959e+06
+yreka_sfr,timed_endpoints,112041
+yreka_sfr,wire_length_um,3.52021e+06
