@@ -621,7 +621,10 @@ Clock structure
   registers passes 0.15 ns at the slow corner (about 1.6 times the typical slew
   on these nets, against sign-off's 150 ps at the typical corner). Each gate
   keeps a free site on either side, without decap, so that its double-width
-  output wire reaches the GCLK pin.
+  output wire reaches the GCLK pin. Before global routing, a gate whose CLK or
+  GCLK pin lies within 2 um of a TopMetal1 strap is moved sideways out of the
+  strap's column, since the strap's via stacks fill Metal2 to Metal4 at every
+  rail and leave the wide wire no way into the pin.
 - Scan chains pass each clock branch once: the four quadrant taps, the port
   tree and the SPI tree, which in test mode hang on a tap. Where a chain changes
   branch, a lockup latch (sg13g2_dllrq_1, open while its clock is low) on the
@@ -694,8 +697,11 @@ the slow corner's latency up to the divider at the fast corner too.
   the 0.1 ns of the earlier layouts, given to the repair as 0.07 ns of extra
   hold uncertainty on the macros' clock pins. This is a flow setting, and the
   constraints that sign-off reads do not carry it.
-- On the routed design, hold repair mends only the endpoints that miss the
-  margin. Padding endpoints that meet it narrowly took 360 cells in one trial.
+- On the routed design, hold repair mends only the endpoints that miss its
+  margin of 0.05 ns. Padding endpoints that meet it narrowly took 360 cells in
+  one trial. The margin is wider than before routing because sign-off read up
+  to 0.03 ns less hold than the flow's extraction on scan-mode paths of the
+  port clock.
 - The flow's extraction puts about 1.6 pF on each bond pad's net at the pad
   cell's pin, where sign-off's extraction annotates nothing. With it the link
   inputs read 2 to 5 ns late at the slow corner, and setup repair took out the
