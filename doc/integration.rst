@@ -8,7 +8,7 @@ the chip team and the board need from it. The pinout, timing and registers are
 specified in the yreka-sfr interface, and the floorplan and its derivation in
 the yreka-sfr plan.
 
-Figures below come from the whole sign-off run S7 unless they are marked as
+Figures below come from the whole sign-off run S8 unless they are marked as
 estimates or name another source. The outline was fixed at RTL freeze.
 
 
@@ -26,7 +26,7 @@ IOVDD    3.3 V      3.0 V to 3.6 V       south 1, east 2, west 2
 IOVSS    0 V                             south 24, north 23
 =======  =========  ===================  ==========================================
 
-- Sign-off gives 113.5 mW at the peak workload at the typical corner (run S7,
+- Sign-off gives 113.5 mW at the peak workload at the typical corner (run S8,
   activity of the workload run's measuring window), of which 72.0 mW is counted
   in the pad cells and 41.5 mW in the core (10.3 mW of it in the clock trees),
   about 35 mA on VDD for the core. The same window on the layout of run S5 gave
@@ -457,16 +457,16 @@ The IR, electromigration and clock limits are those of the yreka-sfr plan
 =============================================  ================================  ==========
 figure                                         limit                             value
 =============================================  ================================  ==========
-setup slack, worst over modes and corners      0 ns or more                      +0.53 ns
-hold slack, worst over modes and corners       0 ns or more                      +0.0001 ns
-clk_core insertion, clk_core_i to every sink   3.5 ns                            2.577 ns
-clk_core skew                                  0.6 ns                            0.425 ns
+setup slack, worst over modes and corners      0 ns or more                      +0.67 ns
+hold slack, worst over modes and corners       0 ns or more                      +0.017 ns
+clk_core insertion, clk_core_i to every sink   3.5 ns                            2.560 ns
+clk_core skew                                  0.6 ns                            0.404 ns
 power at the peak workload, typical corner     none                              113.5 mW
 static IR drop, VDD, at the workload           19.2 mV (1.6%)                    3.55 mV
-static IR drop, VSS, at the workload           19.2 mV (1.6%)                    3.04 mV
+static IR drop, VSS, at the workload           19.2 mV (1.6%)                    3.03 mV
 static IR drop, VDD, at 1.25 times             24 mV (2%)                        4.44 mV
-static IR drop, VSS, at 1.25 times             24 mV (2%)                        3.80 mV
-worst supply EM share, VDD                     35% of the LEF's DC limit         77%
+static IR drop, VSS, at 1.25 times             24 mV (2%)                        3.79 mV
+worst supply EM share, VDD                     35% of the LEF's DC limit         78%
 worst supply EM share, VSS                     35% of the LEF's DC limit         84%
 DRC                                            0 violations                      0
 LVS                                            netlists match                    match
@@ -477,7 +477,7 @@ antenna                                        0 violations                     
 IR drop and electromigration
 ----------------------------
 
-From run S7 (commit ``e03ccd1``) at the peak workload's measuring window, typical corner. The
+From run S8 (commit ``ee2256d``) at the peak workload's measuring window, typical corner. The
 static drop is against ideal supplies at the five pads of each net, with the pads' own current
 left out. The worst share of each layer's EM budget (35% of the technology LEF's DC limit) comes
 from the project's EM script on sign-off's current files.
@@ -485,34 +485,34 @@ from the project's EM script on sign-off's current files.
 =======  ===========  ================================  ========================
 net      core power   worst drop at the workload        worst drop at 1.25 times
 =======  ===========  ================================  ========================
-VDD      41.5 mW      3.55 mV (0.30%) at (862, 1281)    4.44 mV (0.37%)
-VSS      41.5 mW      3.04 mV (0.25%) at (1152, 1391)   3.80 mV (0.32%)
+VDD      41.5 mW      3.55 mV (0.30%) at (1873, 1440)   4.44 mV (0.37%)
+VSS      41.5 mW      3.03 mV (0.25%) at (1162, 1338)   3.79 mV (0.32%)
 =======  ===========  ================================  ========================
 
 =========  ==========  ==========  =================================================
 layer      VDD share   VSS share   worst place (um)
 =========  ==========  ==========  =================================================
-Metal1     77%         84%         rail beside a VSS strap, (2256, 1414)
-Metal2     3.6%        6.3%        rail stack beside a strap, (2234, 1308)
+Metal1     78%         84%         rail beside a strap, (2222, 1429) for VSS
+Metal2     3.7%        6.2%        rail stack beside a strap, (2234, 1308)
 Metal3     13.3%       13.7%       pad ring rail, (289, 2313) for VSS
-Metal4     13.3%       13.7%       pad ring rail, (310, 2313) for VSS
+Metal4     13.4%       13.7%       pad ring rail, (310, 2313) for VSS
 Metal5     13.3%       13.7%       pad ring rail, (309, 2313) for VSS
 TopMetal1  7.0%        7.5%        pad ring rail, (2412, 1406) for VSS
 TopMetal2  5.1%        3.7%        strap end at the east ring, (2286, 1446) for VDD
-Via1-Via4  3.6%        3.2%        rail stack under a strap, (1786, 1455) for VDD
+Via1-Via4  3.6%        3.3%        rail stack under a strap, (1786, 1455) for VDD
 TopVia1    2.4%        2.2%        strap to macro stripe, (1836, 1682) for VSS
 TopVia2    3.3%        2.6%        ring landing, (2385, 1446) for VDD
 =========  ==========  ==========  =================================================
 
 .. image:: images/ir_VDD.png
    :width: 200
-   :alt: static drop of VDD, worst 3.55 mV in the spine left of the routing table
+   :alt: static drop of VDD, worst 3.55 mV in the east half of the spine
 
 .. image:: images/ir_VSS.png
    :width: 200
-   :alt: static drop of VSS, worst 3.04 mV in the spine
+   :alt: static drop of VSS, worst 3.03 mV in the spine
 
-The pictures (``make ir-maps``, from sign-off's voltage files of run S7) show the worst drop in
+The pictures (``make ir-maps``, from sign-off's voltage files of run S8) show the worst drop in
 each 13.6 um bin, from 0 (dark) to the net's worst value (yellow); grey bins hold no cell.
 
 
@@ -540,10 +540,9 @@ Every timing exception in the SDC carries its reason as a comment.
 Open items
 ----------
 
-- The chip is signed off with the release bars (run S7). Of the project's own
-  checks, the clock wire tapers stay open: two clock gate output nets leave
-  their double-width rule for 5.46 and 7.98 um near their pins.
-- The worst hold slack is +0.0001 ns, on one path in port 0's receive unit,
-  which leaves no room for an ECO there.
+- The chip is signed off with the release bars (run S8), and every one of the
+  project's own checks passes.
+- The worst hold slack is +0.017 ns, on one path in port 0's receive unit in
+  scan mode. An ECO near it should be timed on sign-off's parasitics.
 - The I/O supply figure above is an estimate from C x V^2 x f, not a sign-off
   result.

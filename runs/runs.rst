@@ -45,6 +45,14 @@ S6     T5, VSS ring closed at the      GDS, whole         +0.74    0.00     +0.0
        keep-out; release bars          sign-off (FAIL)
 S7     S6, clock gate buffers sized    GDS, whole         +0.53    0.00     +0.0001  0 \*\*    0      51.9% \*\*\*    [9]
        for slew, clock wires rerouted  sign-off
+T6     S7, clock gates off the strap   routed (flow)      +0.20    0.00     +0.031   0 \*\*    0      -               [10]
+       columns (2 um)
+T7     T6, two free sites beside each  routed (flow)      +0.19    0.00     +0.034   0 \*\*    0      -               [10]
+       gate (dropped)
+T8     T6, routed hold repair to       routed (flow)      +0.20    0.00     +0.051   0 \*\*    0      51.9% \*\*\*    [10]
+       0.05 ns
+S8     T8                              GDS, whole         +0.67    0.00     +0.017   0 \*\*    0      51.9% \*\*\*    [10]
+                                       sign-off
 =====  ==============================  =================  =======  =======  =======  ========  =====  =============  =======
 
 \** Global-route overflow; the router left no marker, and the 7.5 million DRC errors are all in the metal fill.
@@ -53,7 +61,7 @@ S7     S6, clock gate buffers sized    GDS, whole         +0.53    0.00     +0.0
 
 \*** Routed, by the project's layout check; the sign-off's own figure over the whole core is 51.2%.
 
-Trials T1 to T5 give the flow's own timing on its corner-scaled extraction (setup at the slow
+Trials T1 to T8 give the flow's own timing on its corner-scaled extraction (setup at the slow
 corner, hold at the fast corner after the last repair) and the router's own check for DRC, not
 the kit's deck. In T1 the bond pad nets carried 1.6 pF of extracted parasitics, which sign-off
 does not annotate; record [8] gives the cause.
@@ -62,6 +70,7 @@ does not annotate; record [8] gives the cause.
 [3] `Closing the back end`_ below. [4] `Third sign-off`_ below. [5] `Protocol rules, lockup latches
 and decaps`_ below. [6] `Fifth sign-off`_ below. [7] `Power in the measuring window`_ below.
 [8] `Routed utilization`_ below. [9] `Sixth and seventh sign-offs, with the release bars`_ below.
+[10] `Eighth sign-off, with every own check passing`_ below.
 
 First placement of the full design
 ----------------------------------
@@ -499,3 +508,82 @@ The layout picture of S7 shows the banks in the four quadrants with the spine be
 carrying most of the Metal3 and Metal4 wiring, the port logic along the pads, and the keep-out
 at the north-east corner empty. Not checked in S7: the kit's extra DRC rules, which sign-off
 leaves out above 10,000 cells, and the typical corner in the timed BIST simulation.
+
+
+Eighth sign-off, with every own check passing
+---------------------------------------------
+
+S7 left one of the project's checks failing: two clock nets from a clock gate's GCLK pin to its
+gate buffers left their double-width rule for 5.46 and 7.98 um, against the one cell row (3.78
+um) that the clock check takes as pin access. Both gates sat under a TopMetal1 strap, one with its
+GCLK pin 0.3 um from the strap's edge and one 1.4 um from it, next to another gate's GCLK pin. Each
+strap drops a via stack onto every rail beneath it, which fills Metal2 to Metal4 with supply
+shapes every 3.78 um, so the router took the wire out at default width until it was clear of the
+column. The earlier measures (no decap beside clock cells, a free site beside each gate, clock
+nets rerouted first) had not touched that cause.
+
+Before global routing, every clock gate with a CLK or GCLK pin within 2 um of a TopMetal1 strap is
+now moved sideways out of the strap's column, the shorter way, and locked while the other cells
+are legalized around it (182 of 709 gates). In trial T6, from S7's netlist, the project's clock
+check gave a longest taper of 3.62 um, and T7, with two free sites beside each gate, gave the
+same, so one site was kept.
+
+S7's worst hold (+0.0001 ns) came from the gap between the flow's extraction and sign-off's: the
+flow read that path at about +0.03 ns after its routed repair. The routed hold repair now aims at
+0.05 ns. Sign-off's slack check on the trials gave a worst hold of +0.007 ns on T6 and +0.017 ns
+on T8, which cost 1,350 um2 of hold cells; the routed layout still holds less area than S7's.
+
+The mutant with the table macro's BIST read enable stuck at 1 is now answered by a proof
+(``make table-read-proof``). With the enable stuck, the macro's output register takes the written
+word after every BIST write. A structural query over the whole core finds two registers that read
+the macro's output (the route unit's ``table_capture`` and the BIST's ``capture_table``) and no
+port. An abc pdr proof on the route and BIST units, with a macro model that holds both output
+registers over one memory, shows that each capture register loads the same word from both,
+whenever it loads, from reset, with scan enable low; a BIST compare taken one cycle late fails
+it (step 1030), and the structural query fails on a bank macro. What the proof does not cover:
+scan enable high outside test mode (``table_capture`` then loads every cycle), and the scanned
+netlist, where a tester could shift out the output register after stopping BIST.
+
+S8 (commit ``ee2256d``) gave **SIGNOFF PASS** with the release bars (30 checks passed, 4 had
+nothing to judge), and every project check passed. Its log's lines are in ``runs/s8_signoff.txt``.
+Before it, ``--record`` renewed ``runs/signoff.csv`` on the same layout (commit ``22b450f``).
+
+=============================  ==================  ==================
+item                           S7                  S8
+=============================  ==================  ==================
+verdict                        PASS, release bars  PASS, release bars
+setup / hold slack             +0.53 / +0.0001 ns  +0.666 / +0.017 ns
+clock-pin slew at typical      113 ps (of 150)     130 ps (of 150)
+pin tapers over one row        2 (7.98 um)         0 (longest 3.62 um)
+core clock insertion / skew    2.577 / 0.425 ns    2.560 / 0.404 ns
+routed utilization             51.9%               51.9%
+cells after placement, um2     2,021,518           2,021,404
+hold cells                     867                 845
+power in the workload window   113.5 mW            113.5 mW
+IR drop VDD / VSS at 1.25x     0.37% / 0.32%       0.37% / 0.32%
+supply EM, worst share         84%                 84%
+mutants (main bench alone)     28 of 30, 20 of 20  28 of 30, 20 of 20
+surviving mutants proved       1 of 2              2 of 2
+DRC markers, LVS               0, clean            0, clean
+timed memory BIST              passed              passed
+=============================  ==================  ==================
+
+What limits the figures of S8:
+
+- Setup (+0.666 ns, slow corner) ends in port 3's receive unit: ``held[4]``, which counts the
+  words the port holds in the buffer, is updated from port 0's ``word_output`` through the
+  buffer's write accounting, from the north-east quadrant to the north-west one. The queue's page
+  link read from the slot counter follows at +0.670 ns, as in S7.
+- Hold (+0.017 ns, fast corner, scan mode) is S7's path, ``assembly[20]`` to ``out_word[20]`` in
+  port 0's receive unit, whose capture clock arrives after the launch clock on another leaf; in
+  the functional and BIST modes the worst hold is +0.206 ns.
+- Clock-pin slew at typical is 130 ps, at a register of port 1's receive unit
+  (``assembly[10]``), against 113 ps in S7 and the limit of 150 ps. The rise was not traced
+  to a cause.
+- The longest taper into a clock pin is 3.62 um, 0.16 um under the allowance.
+- Utilization (51.9%) and EM (84%, a Metal1 piece where a cell's supply pin meets its rail near a
+  VSS strap) are as in S7.
+
+The layout picture of S8 shows the same floorplan as S7. Not checked in S8: the kit's extra DRC
+rules, which sign-off leaves out above 10,000 cells, and the typical corner in the timed BIST
+simulation.
