@@ -584,6 +584,14 @@ What limits the figures of S8:
 - Utilization (51.9%) and EM (84%, a Metal1 piece where a cell's supply pin meets its rail near a
   VSS strap) are as in S7.
 
-The layout picture of S8 shows the same floorplan as S7. Not checked in S8: the kit's extra DRC
-rules, which sign-off leaves out above 10,000 cells, and the typical corner in the timed BIST
-simulation.
+The layout picture of S8 shows the same floorplan as S7. Not checked in S8: the typical corner
+in the timed BIST simulation.
+
+The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, were tried apart on the
+same layout's GDS, with the kit's own runner on four parts and density left to sign-off
+(``run_drc.py --mp=4 --no_density``), under a limit of 2.5 hours. The 37 rule tables of the
+standard deck finished. Their only markers lie inside the kit's cells, which sign-off reads as
+black boxes: 1,195 Pad.fR markers where a bond pad meets its I/O cell (those that sign-off
+reports as not counted) and 3,784 off-grid Metal1 pin shapes inside the SRAM macros (3,328) and
+the output pad cells (456). The table of extra rules (``sg13g2_maximal``), which runs on one core,
+had not finished when the limit stopped it, so it stays unchecked.
