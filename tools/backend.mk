@@ -68,32 +68,34 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb $(BUILD)/final/sealring.gds
 	echo "gds $$(( ($$(date +%s%N) - start) / 1000000 )) ms" | tee $(BUILD)/final/runtime_gds.txt
 
 # HAND-OFF VIEWS
+# The hand-off is the layout with the scan-enable qualifier, made by the ECO on the release 1.1 layout.
 # Each corner's Liberty is written in a session of its own, because with several corners loaded the
 # fast view takes the slow clock-to-output. The typical view reads the nominal extraction.
 VIEWS := $(BUILD)/views
+VIEW_SOURCE := $(BUILD)/scan_gate/final
 VIEW_MODES := func scan bist
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
 	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) \
 	$(foreach m,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(m).sdc) $(VIEWS)/$(TOP).gds
 
-$(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+$(VIEWS)/$(TOP).gds: $(VIEW_SOURCE)/$(TOP).gds
 	@mkdir -p $(@D) && cp $< $@
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/final/$(TOP).odb flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEW_SOURCE)/$(TOP).odb flow/views.tcl
 	@mkdir -p $(@D)
-	@IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP)_$*.spef CORNER=$* VIEW=corner OUT=$(@D) \
+	@IN=$(VIEW_SOURCE)/$(TOP).odb SPEF=$(VIEW_SOURCE)/$(TOP)_$*.spef CORNER=$* VIEW=corner OUT=$(@D) \
 	SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYP_LIBS="$(TYP_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v &: $(BUILD)/final/$(TOP).odb flow/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v &: $(VIEW_SOURCE)/$(TOP).odb flow/views.tcl
 	@mkdir -p $(@D)
-	@IN=$(BUILD)/final/$(TOP).odb VIEW=design OUT=$(@D) SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" \
+	@IN=$(VIEW_SOURCE)/$(TOP).odb VIEW=design OUT=$(@D) SDC_FILE=$(SDC_FILE) SLOW_LIBS="$(SLOW_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_design.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_design.log; exit 1; }
 
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final/$(TOP).odb flow/views.tcl $(MODE_SDC)
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_SOURCE)/$(TOP).odb flow/views.tcl $(MODE_SDC)
 	@mkdir -p $(@D)
-	@IN=$(BUILD)/final/$(TOP).odb VIEW=mode MODE=$* OUT=$(@D) SDC_FILE=flow/constraints/$*.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	@IN=$(VIEW_SOURCE)/$(TOP).odb VIEW=mode MODE=$* OUT=$(@D) SDC_FILE=flow/constraints/$*.sdc SLOW_LIBS="$(SLOW_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$*_sdc.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_$*_sdc.log; exit 1; }

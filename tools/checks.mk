@@ -5,7 +5,8 @@ CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
 CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 SCAN_CHAINS ?= $(BUILD)/scan_stitch/scan_chains.txt
 SIGNOFF_OUT ?= $(BUILD)/signoff/yreka_sfr
-CHECKS_OUT := $(BUILD)/checks
+CHECKS_OUT ?= $(BUILD)/checks
+LAYOUT_CHECK ?= flow/check_layout.tcl
 RESET_RTL ?= $(RTL_FILES)
 
 .PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist bist-timed layout-final
@@ -160,5 +161,5 @@ bist-timed:
 layout-final:
 	@mkdir -p $(CHECKS_OUT)
 	@set -o pipefail; DEF=$(CHECK_DEF) LEFS="$(LEFS)" \
-	  openroad -exit -no_init -no_splash -threads 4 flow/check_layout.tcl | tee $(CHECKS_OUT)/layout_final.log \
+	  openroad -exit -no_init -no_splash -threads 4 $(LAYOUT_CHECK) | tee $(CHECKS_OUT)/layout_final.log \
 	  | grep -E "^(FAIL|layout check)"

@@ -13,7 +13,7 @@ space := $(subst ,, )
 # The job reads the pads' logic from its own small Liberty in place of the kit's pad library
 EQCHECK_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) $(CURDIR)/tools/eqcheck/pads.lib
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # Stages of the flow's own synthesis guide the proof. They come from a second run of tools/synth.tcl
 # with the same inputs, whose netlist must equal the flow's byte for byte.
@@ -51,7 +51,7 @@ $(EQCHECK_DIR)/job.yaml: tools/eqcheck/job.yaml $(EQCHECK_LIBS)
 	  -e "s|@THREADS@|$(THREADS)|" $< > $@
 
 # Only exit 0 is a proof: 1 is a difference, and 2 no answer within the budget
-eqcheck: $(EQCHECK_IN)/stages/ladder.txt $(EQCHECK_IN)/reference.v $(EQCHECK_IN)/netlist.v $(EQCHECK_DIR)/job.yaml
+equivalence: $(EQCHECK_IN)/stages/ladder.txt $(EQCHECK_IN)/reference.v $(EQCHECK_IN)/netlist.v $(EQCHECK_DIR)/job.yaml
 	@cd "$$(realpath $(EQCHECK_DIR))" && rm -f report.json eqcheck.log && \
 	$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; \
