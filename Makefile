@@ -2,17 +2,19 @@ BUILD ?= build
 CONFIG := signoff/yreka_sfr.toml
 SHELL := /bin/bash
 
-.PHONY: all ci bench early layout-check model signoff views picture ir-maps prescale-proof table-read-proof clean
+.PHONY: all ci bench early layout-check model signoff signoff-base signoff-scan-gate views picture ir-maps prescale-proof \
+	table-read-proof scan-enable-query clean
 
 all: place
 
 include tools/flow.mk
 include tools/backend.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
+include tools/scan_gate.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench place early layout-check eqcheck
+ci: bench scan-gate-bench place early layout-check equivalence
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -41,14 +43,30 @@ model:
 	$(MAKE) -C model
 
 # FULL SIGN-OFF, OUTSIDE CI
-# The sign-off command runs first, since the supply and IR checks read its current files and figures.
-# Both always run, and the target fails if either did.
+# The release 1.1 layout is signed off first, since the ECO reads its sign-off parasitics, and the
+# layout with the scan-enable qualifier after it, each with its own folder. The sign-off command runs
+# ahead of the project's checks of each layout, since the supply and IR checks read its current files
+# and figures. All of them always run, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which CI cannot do.
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-scan-gate || status=1; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/yreka_sfr || status=1; \
 	$(MAKE) -k checks prescale-proof table-read-proof || status=1; \
+	exit $$status
+
+signoff-scan-gate: scan-gate-layout views
+	status=0; \
+	signoff run $(SCAN_GATE_CONFIG) $(SIGNOFF_FLAGS) --out $(SCAN_GATE_OUT) || status=1; \
+	$(MAKE) -k checks scan-enable-query CHECK_STAGE=scan_gate/final SIGNOFF_OUT=$(SCAN_GATE_OUT) \
+	  CHECKS_OUT=$(SCAN_GATE)/checks RESET_RTL="$(SCAN_GATE_RTL)" LAYOUT_CHECK=$(SCAN_GATE_SRC)/flow/check_layout.tcl \
+	  || status=1; \
 	exit $$status
 
 # MUTANT PROOFS
@@ -61,6 +79,12 @@ prescale-proof:
 
 table-read-proof:
 	TABLE_READ_DIR=$(BUILD)/checks/table_read_equivalence checks/table_read_equivalence/run.sh
+
+# SCAN ENABLE OF THE CORE
+# The core's scan enable must be the AND of the scan_en and test_mode pad outputs, which the
+# table-read proof above takes for granted when it holds scan enable low outside test mode.
+scan-enable-query: $(SCAN_GATE_SRC)/design.json
+	SCAN_GATE_RTL=$(SCAN_GATE_SRC)/rtl SCAN_GATE_DIR=$(SCAN_GATE)/checks/scan_enable_gate checks/scan_enable_gate/run.sh
 
 clean:
 	rm -rf $(BUILD)/*
