@@ -3,7 +3,7 @@ CONFIG := signoff/yreka_sfr.toml
 SHELL := /bin/bash
 
 .PHONY: all ci bench early layout-check model signoff signoff-base signoff-scan-gate views picture ir-maps prescale-proof \
-	table-read-proof scan-enable-query clean
+	table-read-proof scan-enable-query scan-gate-picture clean
 
 all: place
 
@@ -27,9 +27,15 @@ layout-check: place
 	  openroad -exit -no_init -no_splash -threads 4 flow/check_layout.tcl | tee $(BUILD)/place/check_layout.log
 
 # README PICTURE
-# Generated: a reduced copy of the layout stage's own image
-picture: $(BUILD)/final/$(TOP).png
+# Generated: a reduced copy of the hand-off layout's own image
+picture: $(SCAN_GATE)/final/$(TOP).png
 	convert $< -resize 600x600 -strip doc/images/$(TOP).png
+
+# ECO PICTURE
+# Generated: the scan-enable gate at the west core edge between its two pads, 110 by 130 um
+scan-gate-picture: $(SCAN_GATE)/final/$(TOP).odb
+	IN=$(SCAN_GATE)/final/$(TOP).def LEFS="$(LEFS)" OUT=doc/images/scan_gate.png AREA="330 1300 440 1430" RESOLUTION=0.1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(SCAN_GATE)/final/image_gate.log 2>&1
 
 # IR DROP PICTURES
 # Generated: one picture of each rail's static drop, from the voltage files of the last whole sign-off
