@@ -32,6 +32,12 @@ max = 0
 figure = "nets_rerouted"
 max = 3
 
+# FAULTS
+# The release 1.1 chip top in the patched copy: the scan_pulse run must fail on it
+[[fault]]
+patch = "tests/faults/scan_gate_removed.patch"
+fails = "bench:run/test=scan_pulse"
+
 # VIEWS
 # The pad ring needs the I/O and bond pad abstracts besides the core cells
 [platform]
