@@ -35,7 +35,7 @@ spi_cs_n_i          in     spi_sck_i    SPI chip select, active low
 spi_mosi_i          in     spi_sck_i    SPI data into the chip
 spi_miso_o          out    spi_sck_i    SPI data out of the chip, always driven
 test_mode_i         in     static       1 for scan test, 0 for functional use and BIST
-scan_en_i           in     clk_core_i   scan shift (1) or capture (0), used only while test_mode_i is 1
+scan_en_i           in     clk_core_i   scan shift (1) or capture (0), no effect unless test_mode_i is 1
 ==================  =====  ===========  ===================================================
 
 The chip has 81 signal pads (72 link pads and nine others) and 15 supply pads.
@@ -739,6 +739,10 @@ Scan is full, with 16 chains, and used only with test_mode_i at 1.
   12 to 15. The other outputs keep their functional values.
 - scan_en_i at 1 shifts and at 0 captures. Both are clocked by clk_core_i at
   up to 25 MHz (40 ns).
+- scan_en_i reaches the scan flops and clock gates through an AND with
+  test_mode_i, so with test_mode_i at 0 any level or glitch on scan_en_i has no
+  effect. Release 1.1 lacked this gate, and a high scan_en_i in functional use
+  shifted the chains.
 - The tester changes scan_en_i, and rst_n_i while test_mode_i is 1, only while
   clk_core_i is held between edges, because both reach the flops without a
   synchronizer.

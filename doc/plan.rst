@@ -789,3 +789,46 @@ The core need still sets the die, since the pad ring needs only 2,572 um. From
 freeze on, coverage is collected in CI, and an RTL change needs a reason from a
 report, a review or a failing test. The two rules of the protocol models built
 after freeze (section Protocol models) are such changes.
+
+Release 1.2: scan enable qualified by test mode
+-----------------------------------------------
+
+In release 1.1 scan_en_i goes from its pad to the SE pin of every scan flop and
+the TE pin of every clock gate. In functional use a high level or a glitch on
+that pad, from a board fault or a transient on the input buffer in orbit,
+shifts every chain for as long as it lasts and corrupts routing, queue and
+credit state. Functional timing and the table-read proof both hold scan_en_i
+at 0, so neither covers that case. Release 1.2 gives the core the AND of the
+scan_en and test_mode pad outputs, with one sg13g2_and2_1 (u_scan_en_gate)
+between the scan_en pad and the root of the existing scan-enable tree.
+
+The change is made as a functional ECO on the routed release 1.1 database, as
+after hand-off. Release 1.1's RTL, scripts and targets are unchanged and still
+rebuild that database.
+
+- ``eco/`` holds the RTL patch, the bench patch (test ``scan_pulse``) and the
+  patch of the layout check. Make applies them to a copy under
+  ``build/scan_gate/src`` and synthesizes the patched RTL again. That netlist
+  is the reference of sign-off's equivalence check.
+- The ECO stage (``eco/scan_gate.tcl``) reads the routed database and
+  sign-off's parasitics of it. It takes out the fill and decap cells of the
+  site nearest the scan_en pad's pin inside region port3, where the gate
+  must be added to the region before it can be legalized, and legalizes the
+  gate with every other cell locked. It then moves the tree root and its
+  antenna diode from the pad net to the gate's output, joins the gate's
+  other input to the test_mode pad net and reroutes the three changed nets
+  alone.
+- Antenna and hold repair follow in the same script if the route breaks
+  them, at the slow corner and then, in a second session, at the fast one.
+  Refill, the release's final stage, seal ring, GDS merge and the hand-off
+  views follow.
+- The ECO has a sign-off configuration of its own with the same locked
+  limits. It is frozen against the release 1.1 database on ports, pins, pin
+  order, outline, clock tree and placement, and its goals allow one added
+  cell, none removed or moved and three rerouted nets.
+- Modes are unchanged. Func and bist hold test_mode_i at 0, so scan_en_i then
+  reaches nothing. Scan holds test_mode_i at 1 and leaves scan_en_i free.
+- The table-read proof stays as it was, with the route unit's scan enable
+  held low. A structural query on the patched chip top shows that the core's
+  scan enable is the AND of the two pad outputs, so the proof's assumption
+  holds whenever test_mode_i is low.
