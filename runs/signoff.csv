@@ -16,3 +16,20 @@ yreka_sfr,setup_slack_ns,0.665962
 yreka_sfr,synth_cells,35877
 yreka_sfr,timed_endpoints,112041
 yreka_sfr,wire_length_um,3.52021e+06
+yreka_sfr-scan_gate,bench_cycles_per_word,8
+yreka_sfr-scan_gate,bench_latency_cycles,36
+yreka_sfr-scan_gate,bench_window_end_ns,95975
+yreka_sfr-scan_gate,bench_window_start_ns,55975
+yreka_sfr-scan_gate,cell_area_um2,1.11547e+06
+yreka_sfr-scan_gate,core_area_um2,3.98338e+06
+yreka_sfr-scan_gate,die_area_um2,7.40711e+06
+yreka_sfr-scan_gate,excepted_endpoints,23081
+yreka_sfr-scan_gate,exceptions,15
+yreka_sfr-scan_gate,hold_slack_ns,0.017209
+yreka_sfr-scan_gate,max_delays_ns,10
+yreka_sfr-scan_gate,period_ns,10
+yreka_sfr-scan_gate,power_mw,113.486
+yreka_sfr-scan_gate,setup_slack_ns,0.665962
+yreka_sfr-scan_gate,synth_cells,35922
+yreka_sfr-scan_gate,timed_endpoints,112041
+yreka_sfr-scan_gate,wire_length_um,3.52029e+06
