@@ -10,8 +10,11 @@ carry every fix below.
 The last column names the check that holds each fix, a bench run (by its
 ``test=`` plusarg), a property of the link protocol model or the queue pipeline
 model, or a flow run, and its result. Bench, timing, layout and project check
-results are those of the whole sign-off run S8 on a clean checkout, and model
-results those of ``make model`` as recorded in the model notes.
+results are those of the whole sign-off run S9 on a clean checkout, which
+signed off the release 1.1 layout and the ECO layout of release 1.2 alike, and
+model results those of ``make model`` as recorded in the model notes. The last
+three rows are the review of the release 1.2 plan, the scan-enable qualifier
+made as an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +36,7 @@ results those of ``make model`` as recorded in the model notes.
        packets of each output queue.
      - queue pipeline model (ownership, order), ``test=mixed`` with this
        interleaving
-       (result: passed: model (no violation), bench in S8)
+       (result: passed: model (no violation), bench in S9)
    * - O2
      - With one-word packets both ways, every 8 words need one FCT in the
        other direction, so each direction carries 33 N-chars per 8 words
@@ -42,7 +45,7 @@ results those of ``make model`` as recorded in the model notes.
      - EOP and EEP twins that carry an FCT, lone FCTs only by the FCT rules,
        and a throughput figure that counts packet N-chars alone.
      - ``test=workload`` (``cycles_per_word``)
-       (result: passed in S8: 8.000 cycles a word)
+       (result: passed in S9: 8.000 cycles a word)
    * - O3
      - Six sources on a port with four fixed buckets leave two sources
        unmeasured, or make a well-behaved source share a babbling one's bucket
@@ -51,7 +54,7 @@ results those of ``make model`` as recorded in the model notes.
      - Buckets keyed by source, with rate and depth per port. The keying was
        replaced by register assignment (second review 5).
      - ``test=policer`` with more sources than buckets, one of them babbling
-       (result: passed in S8)
+       (result: passed in S9)
    * - O4
      - A packet of five N-chars takes two slots (16 cycles) for 10 cycles on
        the line, 62.5% of line rate.
@@ -59,7 +62,7 @@ results those of ``make model`` as recorded in the model notes.
      - None within a fully booked bus. The interface states the rate of every
        length, and flow control throttles the link controller without loss.
      - ``test=odd_length``
-       (result: passed in S8)
+       (result: passed in S9)
    * - O5
      - BIST started during traffic changes A_BIST_EN in cycles that carry a bus
        access, which the macro forbids. Words already credited arrive and are
@@ -71,7 +74,7 @@ results those of ``make model`` as recorded in the model notes.
        dropped and counted, check bits stored inverted, free list and queues
        rebuilt, table invalid until rewritten, links restarted.
      - ``test=bist``, in traffic and after quiescing
-       (result: passed in S8, and on the routed netlist with and without delays)
+       (result: passed in S9, and on the routed netlist with and without delays)
    * - L1
      - After rst_n_i in mid-traffic the link controller still counts up to 32
        words outstanding while the switch starts at zero. The transmit side
@@ -84,7 +87,7 @@ results those of ``make model`` as recorded in the model notes.
        credit counts from zero.
      - ``test=reset`` with a link partner that keeps its state through the
        reset, link protocol model
-       (result: passed in S8 and in the model)
+       (result: passed in S9 and in the model)
    * - L3
      - A_DOUT of every macro has read arcs from A_CLK only and A_BIST_EN has
        none, so case analysis on A_BIST_EN changes no path. A BIST read through
@@ -94,7 +97,7 @@ results those of ``make model`` as recorded in the model notes.
        u_mbist ``active`` in mode bist, and the unannotated BIST read path
        stated in the log of the netlist BIST simulation.
      - sign-off timing in mode bist, ``test=bist`` on the routed netlist
-       (result: passed in S8: bist mode timed at every corner; timed netlist BIST passes at both corners, with the A_CLK read delay standing in for the unannotated BIST read)
+       (result: passed in S9: bist mode timed at every corner; timed netlist BIST passes at both corners, with the A_CLK read delay standing in for the unannotated BIST read)
    * - L4
      - A corrected single error in a routing entry is never written back, so a
        second upset in the same entry years later is uncorrectable.
@@ -102,7 +105,7 @@ results those of ``make model`` as recorded in the model notes.
      - A scrubber in free lookup slots writes back corrected entries and counts
        single and double errors. An SPI write wins over a pending write-back.
      - ``test=ecc`` (a single error injected and read back scrubbed)
-       (result: passed in S8)
+       (result: passed in S9)
    * - B1
      - The limits record insertion delay and skew over one level's registers,
        not from the pad over every register and macro pin, so a tree of 3.9 ns
@@ -112,7 +115,7 @@ results those of ``make model`` as recorded in the model notes.
        signoff, measures both from clk_core_i over every register and macro
        clock pin and fails above 3.5 ns or 0.6 ns.
      - clock insertion and skew script of make signoff
-       (result: passed in S8: insertion at most 2.6 ns, skew at most 0.45 ns)
+       (result: passed in S9: insertion at most 2.6 ns, skew at most 0.45 ns)
    * - B2
      - East-west trunk branches on TopMetal1 along the spine would cross about
        20 vertical TopMetal1 straps.
@@ -120,7 +123,7 @@ results those of ``make model`` as recorded in the model notes.
      - TopMetal1 only for the vertical trunk and risers in strap gaps, and
        double-width Metal5 branches in reserved spine tracks.
      - layer and floorplan check, routing DRC and LVS of the first full layout
-       (result: passed in S8: DRC 0, LVS clean, no signal above Metal5)
+       (result: passed in S9: DRC 0, LVS clean, no signal above Metal5)
    * - B3
      - The VSS pad offers no TopMetal2 at its core edge, so a TopMetal2 feed
        lands on nothing and the VSS grid has no pad. The east-middle VDD pad
@@ -131,7 +134,7 @@ results those of ``make model`` as recorded in the model notes.
        TopVia2 arrays, the landings named as supply sources, each feed sized
        from its own pad's share.
      - placement (unconnected supply check), sign-off grid and IR, EM script
-       (result: passed in S8: grid, IR and EM)
+       (result: passed in S9: grid, IR and EM)
    * - B4
      - The cell ceiling of 64,000 lets 96,000 cells pass the size check, and
        TopMetal1 admits signal routing.
@@ -141,7 +144,7 @@ results those of ``make model`` as recorded in the model notes.
        reported against the first synthesis, with TOKEN_BUCKETS set to come
        nearest. Any non-clock net above Metal5 fails the layer check.
      - synthesis record in runs, layer and floorplan check
-       (result: passed: 35,877 cells at first synthesis (runs, synthesis record); layer check in S8)
+       (result: passed: 35,877 cells at first synthesis (runs, synthesis record); layer check in S9)
    * - B5
      - The ring needs about 2,290 um a side before the seal ring, and a core
        at 52% is about 1.8 mm, so a 1.9 mm core broke the rule that the die is
@@ -150,7 +153,7 @@ results those of ``make model`` as recorded in the model notes.
      - Both needs derived in the plan (section Floorplan) and the larger
        taken. With the settled state the core need sets the die.
      - utilization figure of the layer and floorplan check at RTL freeze
-       (result: passed at RTL freeze (run P3); utilization 51.9% routed in S8)
+       (result: passed at RTL freeze (run P3); utilization 51.9% routed in S9)
    * - second review 1
      - A link controller with credit sends 5-N-char packets back to back. Each
        takes two write slots (16 cycles) but arrives in 10, so the receive
@@ -160,7 +163,7 @@ results those of ``make model`` as recorded in the model notes.
        only for words that have left the FIFO.
      - ``test=odd_length`` (no loss, no credit error), link protocol model (no
        credited word lost)
-       (result: passed in S8 and in the model)
+       (result: passed in S9 and in the model)
    * - second review 2
      - An output without credit fills its 32-entry head FIFO with one-word
        packets, and the next credited packet for it has no entry and is lost.
@@ -170,7 +173,7 @@ results those of ``make model`` as recorded in the model notes.
      - Packet link list in place of the head FIFO, page cap applied only at
        admission, and a page reserved for every credited word.
      - queue pipeline model (deadlock, ownership), ``test=mixed``
-       (result: passed in S8 and in the model)
+       (result: passed in S9 and in the model)
    * - second review 3
      - Both ends of a link have used their credit while sending long packets.
        Each holds its FCT for the next end of packet, which it cannot send
@@ -179,7 +182,7 @@ results those of ``make model`` as recorded in the model notes.
      - A pending FCT is sent alone when the sender has no word ready or no
        credit, and after 8 words without an end marker.
      - link protocol model (deadlock), ``test=link``
-       (result: passed in S8 and in the model)
+       (result: passed in S9 and in the model)
    * - second review 4
      - The switch is reset while a packet arrives. After LINK_UP the link
        controller goes on with that packet's cargo, which the switch takes as
@@ -189,7 +192,7 @@ results those of ``make model`` as recorded in the model notes.
      - RESTART makes the link controller end open packets both ways, and the
        first data N-char after LINK_UP starts a packet.
      - ``test=reset`` in mid-packet, link protocol model
-       (result: passed in S8 and in the model)
+       (result: passed in S9 and in the model)
    * - second review 5
      - With every bucket held by an active source below full, a new source
        finds no full bucket to take, and the plan gives no rule for it.
@@ -198,7 +201,7 @@ results those of ``make model`` as recorded in the model notes.
        on, packets from a source without a bucket are dropped and counted, so
        a policed port admits TOKEN_BUCKETS sources.
      - ``test=policer``
-       (result: passed in S8)
+       (result: passed in S9)
    * - second review 6
      - Mode scan set scan_en_i by case analysis, so only shift paths were
        timed. Capture paths, the SPI to core crossings included, were timed in
@@ -207,7 +210,7 @@ results those of ``make model`` as recorded in the model notes.
      - Mode scan sets no case on scan_en_i, so shift and capture are both
        timed at 40 ns.
      - sign-off timing in mode scan
-       (result: passed in S8)
+       (result: passed in S9)
    * - protocol model 1
      - Input 0 has written the first word of a packet to output 0. A long
        packet of input 1 queued behind it takes every free page, so input 0
@@ -218,7 +221,7 @@ results those of ``make model`` as recorded in the model notes.
        its output's first packet and at least 16 for every other input.
      - queue pipeline model (deadlock), ``test=mixed`` (a 4,100-word packet
        held by credit behind a stopped 300-word one, both delivered)
-       (result: passed in S8 and in the model)
+       (result: passed in S9 and in the model)
    * - protocol model 2
      - The partner's lane drops and comes back before the switch's RESTART,
        or while an FCT is on the wire. Its own LINK_UP and the answer to
@@ -230,4 +233,35 @@ results those of ``make model`` as recorded in the model notes.
      - link protocol model (credit never negative), ``test=link`` (quiet
        time, RESTART answered with LINK_DOWN, LINK_UP while up, FCT lost
        across a lane loss)
-       (result: passed in S8 and in the model)
+       (result: passed in S9 and in the model)
+   * - release 1.2 review E1
+     - The layout check follows the scan_en pad's net through buffers,
+       inverters and lockup latches alone. With the new AND gate every scan
+       flop and clock gate reads as not reached, and the check that make
+       signoff runs fails.
+     - medium
+     - The ECO's copy of the check (a patch in ``eco/``) passes through the
+       gate, found by its instance name, and fails unless the gate's other
+       input is on the test_mode pad's net.
+     - the layout check on the ECO layout in make signoff (result: the
+       release check fails on the ECO layout and the patched one passes in
+       S9; the patched check fails on the release layout and on a test layout
+       with the other input on the rst_n pad's net)
+   * - release 1.2 review E2
+     - The table-read proof's miter drives the route unit's scan enable and
+       has no test_mode. Freed, scan enable loads the capture register one
+       cycle after a BIST write, and the assertion fails.
+     - medium
+     - The proof stays as in release 1.1, and a structural query on the
+       patched chip top shows that the core's scan enable is the AND of the
+       scan_en_i and test_mode_i pad outputs.
+     - ``make scan-enable-query`` (result: passed on the patched top in S9,
+       failed on the release 1.1 top)
+   * - release 1.2 review E3
+     - The scan_en pad lies between the link 3 pads, and the 60 um strip in
+       front of them is region port3, closed to cells outside it, so the
+       gate legalized alone would fail or stay illegal.
+     - low
+     - The ECO script adds the gate to region port3 before it legalizes it.
+     - sign-off placement and frozen placement of the ECO (result: passed in
+       S9; the gate did not move in legalization, and no other cell moved)

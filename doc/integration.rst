@@ -8,8 +8,8 @@ the chip team and the board need from it. The pinout, timing and registers are
 specified in the yreka-sfr interface, and the floorplan and its derivation in
 the yreka-sfr plan.
 
-Figures below come from the whole sign-off run S8 unless they are marked as
-estimates or name another source. The outline was fixed at RTL freeze.
+Figures below come from the whole sign-off run S9, on the hand-off layout of
+release 1.2, unless they are marked as estimates or name another source. The outline was fixed at RTL freeze.
 
 
 Supplies
@@ -26,7 +26,7 @@ IOVDD    3.3 V      3.0 V to 3.6 V       south 1, east 2, west 2
 IOVSS    0 V                             south 24, north 23
 =======  =========  ===================  ==========================================
 
-- Sign-off gives 113.5 mW at the peak workload at the typical corner (run S8,
+- Sign-off gives 113.5 mW at the peak workload at the typical corner (run S9,
   activity of the workload run's measuring window), of which 72.0 mW is counted
   in the pad cells and 41.5 mW in the core (10.3 mW of it in the clock trees),
   about 35 mA on VDD for the core. The same window on the layout of run S5 gave
@@ -302,10 +302,29 @@ spi_sck_i is not used, and the asynchronous resets come straight from rst_n_i.
 
 - The tester changes scan_en_i, and rst_n_i in test mode, only while
   clk_core_i is held, because both reach every flop without a synchronizer.
+- scan_en_i acts only while test_mode_i is 1 (release 1.2). The board ties
+  test_mode_i low in use, and scan_en_i may then float high or glitch.
 - Tester inputs change within 10 ns of the rising edge of clk_core_i, and
   outputs change no earlier than that edge and are valid within 30 ns of it.
 - The 16 scan outputs show the last flops of their chains for as long as
   test_mode_i is 1. The other outputs keep their functional values.
+
+Scan enable qualifier
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds one AND gate (u_scan_en_gate, sg13g2_and2_1) between the
+scan_en pad and the scan-enable tree, with its other input on the test_mode
+pad's net. It sits at the west core edge beside the scan_en pad, at
+(362.88, 1326.78) um, and was added to release 1.1's routed layout as an ECO
+that moved no other cell and rerouted only its three nets. In scan mode it
+adds 0.06 to 0.14 ns to the scan_en_i paths, whose worst setup slack is
+14.7 ns at the slow corner and worst hold slack 0.35 ns at the fast corner
+(run S9). Scan patterns and their timing are otherwise unchanged.
+
+A production test can check the gate in functional mode: with test_mode_i at
+0, scan_en_i held high during traffic or BIST must change no output and no
+register. The bench case ``scan_pulse`` does this with one cycle and with 100
+to 150 cycles of scan_en_i high; release 1.1 fails it and release 1.2 passes.
 
 Chain i enters on link(i/4)_rxd_i[i%4] and leaves on link(i/4)_txd_o[i%4].
 Lengths and lockup latches below are from the scan stitch of the current
@@ -452,7 +471,9 @@ Sign-off figures
 ----------------
 
 The IR, electromigration and clock limits are those of the yreka-sfr plan
-(sections Power grid and Clock structure).
+(sections Power grid and Clock structure). The figures are those of the
+hand-off layout, the ECO of release 1.2, in run S9. The release 1.1 layout
+signed off in the same run gives the same figures.
 
 =============================================  ================================  ==========
 figure                                         limit                             value
@@ -477,7 +498,7 @@ antenna                                        0 violations                     
 IR drop and electromigration
 ----------------------------
 
-From run S8 (commit ``ee2256d``) at the peak workload's measuring window, typical corner. The
+From run S9 (commit ``6f5c399``), on the ECO layout, at the peak workload's measuring window, typical corner. The
 static drop is against ideal supplies at the five pads of each net, with the pads' own current
 left out. The worst share of each layer's EM budget (35% of the technology LEF's DC limit) comes
 from the project's EM script on sign-off's current files.
@@ -512,7 +533,8 @@ TopVia2    3.3%        2.6%        ring landing, (2385, 1446) for VDD
    :width: 200
    :alt: static drop of VSS, worst 3.03 mV in the spine
 
-The pictures (``make ir-maps``, from sign-off's voltage files of run S8) show the worst drop in
+The pictures (``make ir-maps``, from sign-off's voltage files of the ECO
+layout in run S9) show the worst drop in
 each 13.6 um bin, from 0 (dark) to the net's worst value (yellow); grey bins hold no cell.
 
 
@@ -520,7 +542,7 @@ Hand-off views
 --------------
 
 The Makefile builds these views of ``yreka_sfr`` (target ``views``) from the
-final routed layout:
+ECO layout of release 1.2 (``build/scan_gate/final``):
 
 =============  ===================================================================
 view           content
@@ -540,9 +562,14 @@ Every timing exception in the SDC carries its reason as a comment.
 Open items
 ----------
 
-- The chip is signed off with the release bars (run S8), and every one of the
-  project's own checks passes.
-- The worst hold slack is +0.017 ns, on one path in port 0's receive unit in
-  scan mode. An ECO near it should be timed on sign-off's parasitics.
+- The chip is signed off with the release bars (run S9, both the release 1.1
+  layout and the ECO layout of release 1.2), and every one of the project's
+  own checks passes on both.
+- The worst hold slack is +0.017 ns, on one path in port 0's receive unit, in
+  every mode at the fast corner. An ECO near it should be timed on sign-off's
+  parasitics.
+- The kit's extra DRC rules are left out of a release sign-off at this size.
+  Their latch-up and metal tables found no marker on the ECO layout, and the
+  front-end table did not finish.
 - The I/O supply figure above is an estimate from C x V^2 x f, not a sign-off
   result.
