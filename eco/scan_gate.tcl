@@ -63,8 +63,15 @@ if { $gate eq "NULL" } {
     if { [$iterm isOutputSignal] } { continue }
     lappend roots $iterm
   }
-  set root_pin [lindex [lmap iterm $roots { expr { [[[$iterm getInst] getMaster] getName] eq $antenna_diode ? [continue] : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }] 0]
-  puts "scan_en pad net [$pad_net getName] drives [join [lmap iterm $roots { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] {, }]"
+  # The tree's root is the first load that is not an antenna diode
+  set root_pin ""
+  set loads {}
+  foreach iterm $roots {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend loads $pin
+    if { $root_pin eq "" && [[[$iterm getInst] getMaster] getName] ne $antenna_diode } { set root_pin $pin }
+  }
+  puts "scan_en pad net [$pad_net getName] drives [join $loads {, }]"
   set before [report_scan_enable "release" $root_pin $reports/scan_enable_release.rpt]
 
   # SITE
@@ -127,7 +134,14 @@ if { $gate eq "NULL" } {
 
   # GATE
   global_route -start_incremental
-  set orient [[lindex [lmap row [$block getRows] { expr { [[$row getBBox] yMin] == $gate_y ? $row : [continue] } }] 0] getOrient]
+  # The gate takes the orientation of the row it stands in
+  set orient ""
+  foreach row [$block getRows] {
+    if { [[$row getBBox] yMin] == $gate_y } {
+      set orient [$row getOrient]
+      break
+    }
+  }
   set gate [odb::dbInst_create $block $master $gate_name]
   $region addInst $gate
   $gate setOrient $orient

@@ -108,3 +108,7 @@ proc read_core_spef { file corners } {
 
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}   ;# spread of the kit's max and min rule sets about nominal
+
+# SPEED GRADE
+# A grade other than the 100 MHz part overrides the settings above in a file of its own
+if { [info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne "" } { source $::env(GRADE_SETTINGS) }

@@ -1,7 +1,14 @@
 # DESIGN
 TOP := yreka_sfr
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILE ?= flow/constraints/func.sdc
+# A speed grade other than the 100 MHz part names its constraint folder, whose mode files read the
+# ones of flow/constraints, and its settings file, which the layout scripts read after their own.
+CONSTRAINT_DIR ?= flow/constraints
+SDC_FILE ?= $(CONSTRAINT_DIR)/func.sdc
+SDC_FILES = $(sort $(wildcard flow/constraints/*.sdc $(CONSTRAINT_DIR)/*.sdc))
+GRADE_SETTINGS ?=
+GRADE_SCRIPTS ?=
+export GRADE_SETTINGS
 
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -18,7 +18,7 @@ read_db $::env(IN)
 # constraints, so the functional file is read after it.
 set_mode func
 read_sdc $::env(SDC_FILE)
-read_sdc -mode scan flow/constraints/scan.sdc
+read_sdc -mode scan [file join [file dirname $::env(SDC_FILE)] scan.sdc]
 foreach corner $flow_corners {
   define_scene scan_$corner -mode scan -liberty $::env([string toupper $corner]_LIBS)
 }

@@ -37,6 +37,7 @@ set keepout_margin 10.0                 ;# from the keep-out to the nearest stra
 # SCAN
 set scan_chains 16
 set scan_flop_map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_flop_q_only_map {}           ;# twins without Q_N for flops whose Q_N drives nothing: none
 set lockup_latch sg13g2_dllrq_1           ;# open while its clock is low
 set lockup_tie sg13g2_tiehi
 
@@ -50,3 +51,7 @@ set layout_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbpq_*}
 
 # DETAILED PLACEMENT
 set max_displacement 100
+
+# SPEED GRADE
+# A grade other than the 100 MHz part overrides the settings above in a file of its own
+if { [info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne "" } { source $::env(GRADE_SETTINGS) }

@@ -164,7 +164,7 @@ reason = "set by the tester before the clocks start and held through the whole t
 [[crossing]]
 scheme = "static"
 from = ["scan_en_i"]
-reason = "held low in functional use, and turned by the tester only while the scan clock is held between shift and capture"
+reason = "free in functional use, since test_mode_i low alone holds the core's scan enable low at the qualifying gate; in test mode the tester turns it only while the scan clock is held between shift and capture"
 
 # INSERTED LOGIC
 # With the qualifier, test_mode_i low alone holds every scan enable low, so scan_en_i is left free.

@@ -1,7 +1,5 @@
-# FUNCTIONAL CONSTRAINTS
-source [file join [file dirname [info script]] func.sdc]
-
-# MODE
-# The BIST controller owns all nine macros while its active flag is set, so the flag is held at 1 to time
-# the March test's paths through the macros' BIST ports
-set_case_analysis 1 [get_pins {u_core.u_mbist.active$*/Q}]
+# BIST MODE OF THE 100 MHZ GRADE
+set grade_dir [file dirname [info script]]
+source [file join $grade_dir grade.sdc]
+source [file join $grade_dir func_mode.sdc]
+source [file join $grade_dir bist_mode.sdc]

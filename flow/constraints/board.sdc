@@ -17,5 +17,5 @@ set_max_fanout 8 [current_design]
 # rst_n_i comes from the board at any time. Each domain releases it through its own synchronizer, or takes it
 # straight in test mode while the tester holds the clock, so its paths are bounded to one core period and
 # carry no hold or removal check.
-set_max_delay 10 -ignore_clock_latency -from [get_ports rst_n_i]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n_i]
 set_false_path -hold -from [get_ports rst_n_i]

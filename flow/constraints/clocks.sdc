@@ -1,5 +1,5 @@
 # CORE CLOCK
-create_clock -name clk_core -period 10 [get_ports clk_core_i]
+create_clock -name clk_core -period $core_period [get_ports clk_core_i]
 
 # PORT CLOCK
 # Generated on the clock mux output rather than on the divider flop: the tree builder fails on a clock

@@ -4,10 +4,11 @@ set_input_delay -clock clk_port_fwd -max 10 $link_inputs
 set_input_delay -clock clk_port_fwd -min 2 $link_inputs
 
 # LINK OUTPUTS
-# An output delay of 8 ns in the 20 ns period keeps each N-char valid within 12 ns of the forwarded edge.
+# The maximum output delay, the port period less 12 ns, keeps each N-char valid within 12 ns of the
+# forwarded edge.
 # The minimum of 0 makes every output change after that edge.
 set link_outputs [get_ports {link*_txd_o* link*_txk_o}]
-set_output_delay -clock clk_port_fwd -max 8 $link_outputs
+set_output_delay -clock clk_port_fwd -max $link_output_max $link_outputs
 set_output_delay -clock clk_port_fwd -min 0 $link_outputs
 
 # SCAN INPUTS ON LINK PADS

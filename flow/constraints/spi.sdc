@@ -14,7 +14,7 @@ set_output_delay -clock spi_sck -min 0 [get_ports spi_miso_o]
 # wire within one core period, and the hold check means nothing between unrelated clocks.
 set spi_request [get_cells {u_core.u_spi.request$*}]
 set core_request_sync [get_cells {u_core.u_spi.u_request_sync.stage1$*}]
-set_max_delay 10 -ignore_clock_latency -from $spi_request -to $core_request_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $spi_request -to $core_request_sync
 set_false_path -hold -from $spi_request -to $core_request_sync
 
 # COMMAND AND WRITE DATA INTO THE CORE
@@ -22,7 +22,7 @@ set_false_path -hold -from $spi_request -to $core_request_sync
 # shifted in before the request rose. The bound keeps them settled by then, so hold is not checked.
 set spi_words [get_cells {u_core.u_spi.command* u_core.u_spi.write_data*}]
 set core_access [get_cells {u_core.u_spi.reg_write$* u_core.u_spi.reg_addr* u_core.u_spi.reg_wdata*}]
-set_max_delay 10 -ignore_clock_latency -from $spi_words -to $core_access
+set_max_delay $crossing_bound -ignore_clock_latency -from $spi_words -to $core_access
 set_false_path -hold -from $spi_words -to $core_access
 
 # ACKNOWLEDGE INTO THE SPI DOMAIN
@@ -30,7 +30,7 @@ set_false_path -hold -from $spi_words -to $core_access
 # without hold for the same reason as the request.
 set core_ack [get_cells {u_core.u_spi.ack$*}]
 set spi_ack_sync [get_cells {u_core.u_spi.u_ack_sync.stage1$*}]
-set_max_delay 10 -ignore_clock_latency -from $core_ack -to $spi_ack_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_ack -to $spi_ack_sync
 set_false_path -hold -from $core_ack -to $spi_ack_sync
 
 # READ DATA INTO THE SPI DOMAIN
@@ -38,5 +38,5 @@ set_false_path -hold -from $core_ack -to $spi_ack_sync
 # it only with the synchronized acknowledge set. The bound keeps it settled by then, so hold is not checked.
 set core_read_data [get_cells {u_core.u_spi.read_data*}]
 set spi_shift [get_cells {u_core.u_spi.miso_shift*}]
-set_max_delay 10 -ignore_clock_latency -from $core_read_data -to $spi_shift
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_read_data -to $spi_shift
 set_false_path -hold -from $core_read_data -to $spi_shift

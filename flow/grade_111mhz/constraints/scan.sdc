@@ -1,0 +1,6 @@
+# SCAN MODE OF THE 111 MHZ GRADE
+# The grade's figures, then the mode's constraints of the 100 MHz part, which read them
+set grade_dir [file dirname [info script]]
+set mode_dir [file join $grade_dir .. .. constraints]
+source [file join $grade_dir grade.sdc]
+source [file join $mode_dir scan_mode.sdc]
