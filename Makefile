@@ -12,6 +12,7 @@ include tools/backend.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include tools/scan_gate.mk
+include tools/grade.mk
 
 # CONTINUOUS INTEGRATION
 ci: bench scan-gate-bench place early layout-check equivalence

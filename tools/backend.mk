@@ -2,8 +2,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 KLAYOUT := klayout
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 BACKEND_INPUT ?= $(BUILD)/place/$(TOP).odb
-BACKEND_SCRIPTS := flow/settings.tcl flow/backend_settings.tcl flow/load_corners.tcl
-MODE_SDC := flow/constraints/func.sdc flow/constraints/scan.sdc flow/constraints/bist.sdc
+BACKEND_SCRIPTS := flow/settings.tcl flow/backend_settings.tcl flow/load_corners.tcl $(GRADE_SCRIPTS)
 CORNERS := slow fast
 VIEW_CORNERS := slow typ fast
 
@@ -18,7 +17,7 @@ GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/s
 # design rules, setup and hold, then the fast one for hold alone.
 define backend_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(2)
-	@$(SIGNATURE) $$@ flow/$(3).tcl $(BACKEND_SCRIPTS) $(2) $(SDC_FILE) $(wildcard flow/constraints/*.sdc) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) corners $(4)
+	@$(SIGNATURE) $$@ flow/$(3).tcl $(BACKEND_SCRIPTS) $(2) $(SDC_FILES) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) corners $(4)
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	@mkdir -p $$(@D)
@@ -94,8 +93,8 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v &: $(VIEW_SOURC
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_design.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_design.log; exit 1; }
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEW_SOURCE)/$(TOP).odb flow/views.tcl $(MODE_SDC)
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_SOURCE)/$(TOP).odb flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	@IN=$(VIEW_SOURCE)/$(TOP).odb VIEW=mode MODE=$* OUT=$(@D) SDC_FILE=flow/constraints/$*.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	@IN=$(VIEW_SOURCE)/$(TOP).odb VIEW=mode MODE=$* OUT=$(@D) SDC_FILE=$(CONSTRAINT_DIR)/$*.sdc SLOW_LIBS="$(SLOW_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/views_$*_sdc.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(@D)/views_$*_sdc.log; exit 1; }

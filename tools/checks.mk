@@ -55,7 +55,7 @@ clock-tree:
 	@failed=0; \
 	$(foreach t,$(TIMERS),$(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),\
 	log=$(CHECKS_OUT)/clock_tree.$(notdir $(firstword $(t))).$(m).$(c).log; \
-	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=flow/constraints/$(m).sdc MODE=$(m) CORNER=$(c) \
+	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=$(CONSTRAINT_DIR)/$(m).sdc MODE=$(m) CORNER=$(c) \
 	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef \
 	$(t) -no_splash -exit checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
 	echo "$(notdir $(firstword $(t))), $(m), $(c):"; grep -E "^(PASS|FAIL|clock|sinks|      )" $$log | grep -v "^clock tree of"; )))\
@@ -120,7 +120,7 @@ bist-timed:
 	base=$(CHECKS_OUT)/bist_timed.$(c); rm -f $$base.sdf $$base.standin.sdf $$base.tchk.tsv; \
 	echo "timed memory BIST, $(c), $(BIST_TIMED_DELAYS.$(c)) delays, on $(CHECK_NETLIST)"; \
 	start=$$(date +%s); \
-	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=flow/constraints/func.sdc CORNER=$(c) \
+	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=$(CONSTRAINT_DIR)/func.sdc CORNER=$(c) \
 	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef SDF=$$base.sdf STANDIN_SDF=$$base.standin.sdf \
 	openroad -no_splash -threads 4 -exit checks/bist_timed_sdf.tcl > $$base.sdf.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|parasitics|antenna|SDF entries|macro stand-ins|      )" $$base.sdf.log; \

@@ -13,7 +13,7 @@ SIGNATURE := tools/hooks/signature
 LEFS := $(TECH_LEF) $(CELL_LEFS)
 NETLIST := $(BUILD)/synth/$(TOP).v
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version | head -1; $(LAYOUT) -version)
-LAYOUT_SCRIPTS := flow/settings.tcl flow/pads.tcl flow/load.tcl flow/config.mk
+LAYOUT_SCRIPTS := flow/settings.tcl flow/pads.tcl flow/load.tcl flow/config.mk $(GRADE_SCRIPTS)
 
 .PHONY: synth floorplan scan_insert pdn place FORCE
 FORCE:
@@ -22,7 +22,7 @@ FORCE:
 synth: $(NETLIST)
 
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(SIGNATURE) $@ tools/synth.tcl flow/config.mk $(RTL_FILES) $(SDC_FILE) \
+	@$(SIGNATURE) $@ tools/synth.tcl flow/config.mk $(RTL_FILES) $(SDC_FILES) \
 	  -- $(TOOL_VERSIONS) $(SLOW_LIBS) $(TECH_LEF) $(SYNTH_DONT_USE) $(SYNTH_KEEP_CELLS) $(CLOCK_GATE)
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
@@ -32,6 +32,7 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS)" CLOCK_GATE=$(CLOCK_GATE) REPORTS=$(@D) NETLIST=$@.tmp \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	! grep "SDC-002" $(@D)/synth.log || { echo "synthesis: a constraint was not read"; exit 1; }; \
 	mv $@.tmp $@; \
 	echo "synth $$(( ($$(date +%s%N) - start) / 1000000 )) ms" | tee $(@D)/runtime.txt
 
@@ -41,7 +42,7 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 # content of its script, settings or input has changed.
 define layout_stage
 $(BUILD)/$(3)/inputs.sha: FORCE $(2)
-	@$(SIGNATURE) $$@ flow/$(1).tcl $(LAYOUT_SCRIPTS) $(2) $(SDC_FILE) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS)
+	@$(SIGNATURE) $$@ flow/$(1).tcl $(LAYOUT_SCRIPTS) $(2) $(SDC_FILES) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS)
 
 $(BUILD)/$(3)/$(TOP).odb: $(BUILD)/$(3)/inputs.sha
 	@mkdir -p $$(@D)

@@ -40,7 +40,7 @@ $(SCAN_GATE_SRC)/design.json: $(SCAN_GATE_SRC)/inputs.sha
 scan-gate-synth: $(SCAN_GATE_NETLIST)
 
 $(SCAN_GATE)/synth/inputs.sha: FORCE $(SCAN_GATE_SRC)/design.json
-	@$(SIGNATURE) $@ tools/synth.tcl flow/config.mk $(SCAN_GATE_RTL) $(SDC_FILE) \
+	@$(SIGNATURE) $@ tools/synth.tcl flow/config.mk $(SCAN_GATE_RTL) $(SDC_FILES) \
 	  -- $(TOOL_VERSIONS) $(SLOW_LIBS) $(TECH_LEF) $(SYNTH_DONT_USE) $(SYNTH_KEEP_CELLS) u_scan_en_gate $(CLOCK_GATE)
 
 $(SCAN_GATE_NETLIST): $(SCAN_GATE)/synth/inputs.sha
@@ -49,6 +49,7 @@ $(SCAN_GATE_NETLIST): $(SCAN_GATE)/synth/inputs.sha
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS) u_scan_en_gate" CLOCK_GATE=$(CLOCK_GATE) REPORTS=$(@D) NETLIST=$@.tmp \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@! grep "SDC-002" $(@D)/synth.log || { echo "synthesis: a constraint was not read"; exit 1; }
 	@mv $@.tmp $@
 
 # ECO STAGES
@@ -57,7 +58,7 @@ $(SCAN_GATE_NETLIST): $(SCAN_GATE)/synth/inputs.sha
 define scan_gate_stage
 $(SCAN_GATE)/$(1)/inputs.sha: FORCE $(2)
 	@$$(SIGNATURE) $$@ eco/scan_gate.tcl $(BACKEND_SCRIPTS) $(2) $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
-	  $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILE) $(wildcard flow/constraints/*.sdc) \
+	  $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) \
 	  -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) corners $(3)
 
 $(SCAN_GATE)/$(1)/$(TOP).odb: $(SCAN_GATE)/$(1)/inputs.sha
@@ -75,7 +76,7 @@ $(eval $(call scan_gate_stage,eco_hold,$(SCAN_GATE)/eco/$(TOP).odb,fast))
 
 # The release's own last stage writes the netlist, parasitics and reports of the changed layout
 $(SCAN_GATE)/final/inputs.sha: FORCE $(SCAN_GATE)/eco_hold/$(TOP).odb
-	@$(SIGNATURE) $@ flow/final.tcl $(BACKEND_SCRIPTS) $(SCAN_GATE)/eco_hold/$(TOP).odb $(SDC_FILE) $(wildcard flow/constraints/*.sdc) \
+	@$(SIGNATURE) $@ flow/final.tcl $(BACKEND_SCRIPTS) $(SCAN_GATE)/eco_hold/$(TOP).odb $(SDC_FILES) \
 	  -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS) $(FAST_LIBS) corners slow
 
 $(SCAN_GATE)/final/$(TOP).odb: $(SCAN_GATE)/final/inputs.sha

@@ -25,7 +25,8 @@ set placed_cells [get_cells -quiet [env_list SYNTH_KEEP_CELLS]]
 puts "kept cells: [llength $placed_cells]"
 set_dont_touch $placed_cells
 
-read_sdc $::env(SDC_FILE)
+# A grade's mode files read the mode constraints of flow/constraints
+read_sdc -read_dir [file normalize flow/constraints] $::env(SDC_FILE)
 
 # CLOCK GATING
 # Kept registers take no inferred gates, so until the outline is frozen the RTL's gates are all.
