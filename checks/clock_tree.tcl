@@ -5,7 +5,7 @@ set skew_limit 0.6
 set width_factor 2.0                    ;# clock nets above the leaf level, against the layer's minimum width
 set taper_limit 3.78                    ;# um, one cell row
 set macro_clock_pins {A_CLK A_BIST_CLK}
-set scan_flop_pattern sg13g2_sdfrbp_*
+set scan_flop_pattern sg13g2_sdfrbp*                ;# with Q_N and Q-only
 set lockup_latch sg13g2_dllrq_1
 
 set failures 0
@@ -236,6 +236,94 @@ foreach limit_args $clock_slew_limits {
   }
   verdict [expr { $pins > 0 && [llength $over] == 0 }] [format "clock slew at %d pins of %s: worst %.3f ns against %s ns%s" \
     $pins [join $limited ", "] $worst $limit [expr { [llength $over] ? ", over at [llength $over]: [first_names $over]" : "" }]]
+}
+
+# MACRO CLOCK PINS
+# Where the environment gives MACRO_CLOCK_SLEW (ns), every macro clock pin is held to it at the slow
+# corner, since the macros' read delay grows with the slew at their clock pin
+if { [info exists ::env(MACRO_CLOCK_SLEW)] && $::env(MACRO_CLOCK_SLEW) ne "" && [string match slow* $corner] } {
+  set worst 0.0
+  set worst_pin ""
+  set over {}
+  foreach pin $macro_pins {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || ![string is double $slew] } {
+      lappend over "[get_full_name $pin] (no slew)"
+      continue
+    }
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if { $slew > $::env(MACRO_CLOCK_SLEW) } { lappend over [format "%s %.3f" [get_full_name $pin] $slew] }
+  }
+  verdict [expr { [llength $macro_pins] > 0 && [llength $over] == 0 }] [format "slew at %d macro clock pins: worst %.3f ns at %s, against %s ns%s" \
+    [llength $macro_pins] $worst $worst_pin $::env(MACRO_CLOCK_SLEW) [expr { [llength $over] ? ", over at [llength $over]: [first_names $over]" : "" }]]
+}
+
+# LEAF NETS ROUND MACRO PAIRS
+# Where the environment sets LEAVES_BESIDE_MACROS, no leaf net may reach round a macro or a pair of
+# macros side by side: the box of a leaf net's pins must stay out of the pair's box, kept 1 um clear of
+# its edges where the macros' own pins lie. Macros closer than 4 um form one pair.
+if { [info exists ::env(LEAVES_BESIDE_MACROS)] && $::env(LEAVES_BESIDE_MACROS) ne "" } {
+  proc um { value } { return [expr { double($value) / $::dbu }] }
+  set pair_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend pair_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set joined 1
+  while { $joined } {
+    set joined 0
+    set merged {}
+    foreach box $pair_boxes {
+      lassign $box a0 b0 a1 b1
+      set found -1
+      for { set index 0 } { $index < [llength $merged] } { incr index } {
+        lassign [lindex $merged $index] x0 y0 x1 y1
+        if { $a0 <= $x1 + 4.0 && $a1 >= $x0 - 4.0 && $b0 <= $y1 + 4.0 && $b1 >= $y0 - 4.0 } {
+          set found $index
+          break
+        }
+      }
+      if { $found < 0 } {
+        lappend merged $box
+      } else {
+        lassign [lindex $merged $found] x0 y0 x1 y1
+        lset merged $found [list [expr { min($x0, $a0) }] [expr { min($y0, $b0) }] [expr { max($x1, $a1) }] [expr { max($y1, $b1) }]]
+        set joined 1
+      }
+    }
+    set pair_boxes $merged
+  }
+  set leaf_count 0
+  set round {}
+  foreach net $clock_nets {
+    if { [lsearch -exact $upper_nets $net] >= 0 || [llength [$net getBTerms]] > 0 } { continue }
+    incr leaf_count
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [expr { min($x0, [um [$box xMin]]) }]
+      set y0 [expr { min($y0, [um [$box yMin]]) }]
+      set x1 [expr { max($x1, [um [$box xMax]]) }]
+      set y1 [expr { max($y1, [um [$box yMax]]) }]
+    }
+    foreach pair $pair_boxes {
+      lassign $pair a0 b0 a1 b1
+      if { $x0 < $a1 - 1.0 && $x1 > $a0 + 1.0 && $y0 < $b1 - 1.0 && $y1 > $b0 + 1.0 } {
+        lappend round [format "%s (%.0f %.0f to %.0f %.0f)" [$net getName] $x0 $y0 $x1 $y1]
+        break
+      }
+    }
+  }
+  verdict [expr { [llength $pair_boxes] > 0 && $leaf_count > 0 && [llength $round] == 0 }] \
+    "$leaf_count leaf nets beside [llength $pair_boxes] macro pairs, none round one[expr { [llength $round] ? ": [llength $round] reach round: [first_names $round]" : "" }]"
 }
 
 # WIRE WIDTHS

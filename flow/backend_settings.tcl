@@ -16,6 +16,7 @@ set clock_branch_layer Metal5
 set clock_ndr clock_double
 set clock_cluster_size 8                  ;# the kit's fanout limit binds clock nets too
 set clock_tree_skew 0.15                  ;# a quarter of the skew limit, the rest is left for quadrants and routing
+set clock_tree_options {}                 ;# further options of the tree builder: none
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
 set port_clock_spread 0.5                 ;# boundary registers about their mean arrival

@@ -207,14 +207,13 @@ detailed_placement
 # TREE BELOW THE TAPS
 set spi_net [[$block findITerm u_core.u_clkrst.u_spi_clkmux.u_cell/X] getNet]
 set tree_roots [concat $tap_nets $port_tree]
-# A speed grade may part the taps' sinks into groups, each on a buffer of the tap and with a tree of
-# its own
-if { [llength [info procs clock_tree_groups]] } { set tree_roots [concat $tree_roots [clock_tree_groups $tap_nets]] }
 if { [$spi_net getITermCount] > 1 } { lappend tree_roots $spi_net }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] -sink_clustering_size $clock_cluster_size \
-  -max_skew $clock_tree_skew -apply_ndr none
+  -max_skew $clock_tree_skew -apply_ndr none {*}$clock_tree_options
 detailed_placement
+# A speed grade may mend leaf nets of the built tree
+if { [llength [info procs clock_tree_leaf_repair]] } { clock_tree_leaf_repair }
 
 # CLOCK GATE BUFFER SIZES
 # A buf_2 serves most groups of eight registers. Sign-off holds every clock pin to 150 ps at the
@@ -254,8 +253,6 @@ puts "SPI clock mux on $spi_tap"
 # quadrant. Delay cells beside the earlier taps bring each quadrant's mean arrival to the latest one,
 # a buffer trimming what is less than a delay cell.
 source flow/clock_sinks.tcl
-# A speed grade that parts the taps' sinks into groups balances them first
-if { [llength [info procs clock_tree_balance]] } { clock_tree_balance }
 set taps {clock_tap_south_west clock_tap_north_west clock_tap_south_east clock_tap_north_east}
 proc mean_arrival { tap } {
   lassign [spread [lmap pin [tree_sinks [list [$::block findNet $tap]]] { get_property $pin arrival_max_rise }]] low high mean

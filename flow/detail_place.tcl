@@ -13,6 +13,8 @@ repair_design
 repair_tie_fanout
 
 # DETAILED PLACEMENT
+# A speed grade may move registers before they are legalized
+if { [llength [info procs place_before_legalizing]] } { place_before_legalizing }
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

@@ -16,7 +16,7 @@ proc output_net { inst pin } {
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] } { lappend flops $inst }
+  if { [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } { lappend flops $inst }
 }
 set core [$block getCoreArea]
 set core_x [expr { ([$core xMin] + [$core xMax]) / 2.0 }]

@@ -10,9 +10,14 @@
 set scan_flop_q_only_map {sg13g2_dfrbp_1 sg13g2_sdfrbpq_1}
 
 # CLOCK TREE
-# Each macro's clock pins and the clock gate of its capture flops, and the other sinks of each quadrant
-# by zones that no macro pair crosses, get trees of their own below the quadrant's tap
-# (clock_groups.tcl).
+# Leaf nets whose sinks lie on more than one side of a macro pair are parted once the tree is built
+# (clock_groups.tcl). The tree builder's clusters span at most clock_leaf_span, so that a leaf seldom
+# reaches that far.
 source [file join [file dirname [info script]] clock_groups.tcl]
-set clock_group_cell sg13g2_buf_8
-proc clock_tree_groups { tap_nets } { return [grade_clock_groups $tap_nets] }
+set clock_leaf_span 150.0                 ;# um
+set clock_tree_options [list -sink_clustering_max_diameter $clock_leaf_span]
+
+# READ CAPTURE
+# Registers that take a macro's DOUT pins stand beside them: one further than this moves beside its
+# pin before legalization (clock_groups.tcl). The bank macros' halo is 20 um.
+set capture_distance 45.0                 ;# um
