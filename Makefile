@@ -15,7 +15,7 @@ include tools/scan_gate.mk
 include tools/grade.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench scan-gate-bench place early layout-check equivalence
+ci: bench scan-gate-bench place early layout-check equivalence grade-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -25,7 +25,7 @@ early: place
 
 layout-check: place
 	set -o pipefail; DEF=$(BUILD)/place/$(TOP).def LEFS="$(LEFS)" \
-	  openroad -exit -no_init -no_splash -threads 4 flow/check_layout.tcl | tee $(BUILD)/place/check_layout.log
+	  openroad -exit -no_init -no_splash -threads 4 $(LAYOUT_CHECK) | tee $(BUILD)/place/check_layout.log
 
 # README PICTURE
 # Generated: a reduced copy of the hand-off layout's own image
@@ -50,8 +50,8 @@ model:
 	$(MAKE) -C model
 
 # FULL SIGN-OFF, OUTSIDE CI
-# The release 1.1 layout is signed off first, since the ECO reads its sign-off parasitics, and the
-# layout with the scan-enable qualifier after it, each with its own folder. The sign-off command runs
+# The release 1.1 layout is signed off first, since the ECO reads its sign-off parasitics, then the
+# layout with the scan-enable qualifier and last the 111 MHz grade, each with its own folder. The sign-off command runs
 # ahead of the project's checks of each layout, since the supply and IR checks read its current files
 # and figures. All of them always run, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which CI cannot do.
@@ -60,6 +60,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-scan-gate || status=1; \
+	$(MAKE) signoff-grade || status=1; \
 	exit $$status
 
 signoff-base: final

@@ -70,10 +70,12 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb $(BUILD)/final/sealring.gds
 # The hand-off is the layout with the scan-enable qualifier, made by the ECO on the release 1.1 layout.
 # Each corner's Liberty is written in a session of its own, because with several corners loaded the
 # fast view takes the slow clock-to-output. The typical view reads the nominal extraction.
-VIEWS := $(BUILD)/views
-VIEW_SOURCE := $(BUILD)/scan_gate/final
+VIEWS ?= $(BUILD)/views
+VIEW_SOURCE ?= $(BUILD)/scan_gate/final
+# Views of other grades, each in a folder of its own
+VIEW_GRADES ?= grade-views
 VIEW_MODES := func scan bist
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
+views: $(VIEW_GRADES) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
 	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) \
 	$(foreach m,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(m).sdc) $(VIEWS)/$(TOP).gds
 

@@ -8,6 +8,10 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/yreka_sfr
 CHECKS_OUT ?= $(BUILD)/checks
 LAYOUT_CHECK ?= flow/check_layout.tcl
 RESET_RTL ?= $(RTL_FILES)
+# A grade's own clock rules, as the clock script's environment: MACRO_CLOCK_SLEW, LEAVES_BESIDE_MACROS
+CLOCK_CHECK_ENV ?=
+# The core period of the bench runs on the netlist
+CHECK_PERIOD ?= 10
 
 .PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist bist-timed layout-final
 
@@ -56,7 +60,7 @@ clock-tree:
 	$(foreach t,$(TIMERS),$(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),\
 	log=$(CHECKS_OUT)/clock_tree.$(notdir $(firstword $(t))).$(m).$(c).log; \
 	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=$(CONSTRAINT_DIR)/$(m).sdc MODE=$(m) CORNER=$(c) \
-	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef \
+	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef $(CLOCK_CHECK_ENV) \
 	$(t) -no_splash -exit checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
 	echo "$(notdir $(firstword $(t))), $(m), $(c):"; grep -E "^(PASS|FAIL|clock|sinks|      )" $$log | grep -v "^clock tree of"; )))\
 	test $$failed = 0 || { echo "clock tree: FAIL, see $(CHECKS_OUT)/clock_tree.*.log"; exit 1; }
@@ -83,7 +87,7 @@ bist-netlist:
 	  echo "note: through A_BIST_CLK are unannotated and their timing rests on sign-off's bist mode alone"; } \
 	  | tee $(CHECKS_OUT)/bist_netlist.log
 	@$(SIMULATOR) $(SIM_FLAGS) $(NETLIST_FLAGS) --two-state=random:1 --two-state-module $(TOP) \
-	  --top yreka_sfr_tb +incdir+tb tb/yreka_sfr_tb.sv $(CHECK_NETLIST) +test=bist +period_ns=10 \
+	  --top yreka_sfr_tb +incdir+tb tb/yreka_sfr_tb.sv $(CHECK_NETLIST) +test=bist +period_ns=$(CHECK_PERIOD) \
 	  >> $(CHECKS_OUT)/bist_netlist.log 2>&1; status=$$?; \
 	grep -E "^(test |BENCH|[0-9]+ errors)|error:" $(CHECKS_OUT)/bist_netlist.log | head -30; \
 	test $$status = 0 && test "$$(grep -v '^poppy: warning' $(CHECKS_OUT)/bist_netlist.log | grep -E '^BENCH (PASS|FAIL)$$' | tail -1)" = "BENCH PASS" \
@@ -129,14 +133,14 @@ bist-timed:
 	if test $$status != 0 || test -z "$$expected" || ! grep -q "^PASS  SDF" $$base.sdf.log; then \
 	  echo "timed memory BIST, $(c): FAIL, no SDF, see $$base.sdf.log"; failed=1; \
 	else \
-	  { echo "note: timed simulation, $(c) SDF at $(BIST_TIMED_DELAYS.$(c)) delays, period 10 ns"; \
+	  { echo "note: timed simulation, $(c) SDF at $(BIST_TIMED_DELAYS.$(c)) delays, period $(CHECK_PERIOD) ns"; \
 	    echo "note: BIST reads through A_BIST_CLK are unannotated, because the macros' Liberty has no arc for them:"; \
 	    echo "note: each macro's A_CLK to A_DOUT delay stands in for that read, from $$base.standin.sdf"; \
 	    echo "note: the macros' checks are annotated from the same file, without the conditions that the timer writes"; \
 	    echo "note: timing checks report without turning outputs to X"; } > $$base.log; \
 	  start=$$(date +%s); \
 	  $(SIMULATOR) $(TIMED_SIM_FLAGS) --top yreka_sfr_tb --top bist_timed_sdf +incdir+tb tb/yreka_sfr_tb.sv \
-	    checks/bist_timed_sdf.sv $(CHECK_NETLIST) +test=bist +period_ns=10 +sdf=$$base.sdf \
+	    checks/bist_timed_sdf.sv $(CHECK_NETLIST) +test=bist +period_ns=$(CHECK_PERIOD) +sdf=$$base.sdf \
 	    +standin_sdf=$$base.standin.sdf +delays=$(BIST_TIMED_DELAYS.$(c)) -tchk_report $$base.tchk.tsv \
 	    >> $$base.log 2>&1; status=$$?; \
 	  echo "simulation run time $$(( $$(date +%s) - start )) s"; \

@@ -40,3 +40,34 @@ grade-route: $(SCAN_GATE_SRC)/design.json
 grade-final: $(SCAN_GATE_SRC)/design.json
 	@$(GRADE_MAKE) final
 grade-layout: grade-final grade-design
+
+# One stage's database, for experiments: make grade-stage-final
+grade-stage-%: $(SCAN_GATE_SRC)/design.json
+	@$(GRADE_MAKE) $(GRADE)/$*/$(TOP).odb
+
+# CONTINUOUS INTEGRATION
+# The grade's flow through placement, its early sign-off, the patched layout check and the proof of
+# its placed netlist
+GRADE_LAYOUT_CHECK := $(SCAN_GATE_SRC)/flow/check_layout.tcl
+.PHONY: grade-ci grade-views signoff-grade
+grade-ci: $(GRADE_DESIGN) $(SCAN_GATE_SRC)/design.json
+	@$(GRADE_MAKE) place early layout-check equivalence LAYOUT_CHECK=$(GRADE_LAYOUT_CHECK)
+
+# VIEWS
+# The grade's hand-off views, in a folder of their own beside the 100 MHz part's
+grade-views: grade-layout
+	@$(MAKE) views VIEW_GRADES= VIEWS=$(GRADE_VIEWS) VIEW_SOURCE=$(GRADE)/final CONSTRAINT_DIR=$(GRADE_DIR)/constraints
+
+# SIGN-OFF
+# The grade's sign-off and the project's checks of its layout, at the grade's period, with the
+# grade's clock rules: at most 0.2 ns at every macro clock pin at the slow corner, and no leaf net
+# round a macro pair
+GRADE_CLOCK_RULES := MACRO_CLOCK_SLEW=0.2 LEAVES_BESIDE_MACROS=1
+signoff-grade: grade-layout grade-views
+	status=0; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_OUT) || status=1; \
+	$(MAKE) -k checks scan-enable-query CHECK_STAGE=grade_111mhz/final SIGNOFF_OUT=$(GRADE_OUT) \
+	  CHECKS_OUT=$(GRADE)/checks RESET_RTL="$(SCAN_GATE_RTL)" LAYOUT_CHECK=$(GRADE_LAYOUT_CHECK) \
+	  CONSTRAINT_DIR=$(GRADE_DIR)/constraints CHECK_PERIOD=$(GRADE_PERIOD) SCAN_CHAINS=$(GRADE)/scan_stitch/scan_chains.txt \
+	  CLOCK_CHECK_ENV="$(GRADE_CLOCK_RULES)" || status=1; \
+	exit $$status
