@@ -22,7 +22,8 @@
 +  return $pins
  }
 +
-+# The scan_en_i pad feeds the AND gate u_scan_en_gate, whose other input is on the test_mode_i pad's net
++# The scan_en_i pad feeds the AND gate u_scan_en_gate, and the test_mode_i pad its other input, both
++# uninverted through any buffers
 +set enable_pad [$block findInst u_pad_scan_en]
 +set enable_gate [$block findInst u_scan_en_gate]
 +set gate_ok 0
@@ -32,8 +33,7 @@
 +  set gate_text "a [[$enable_gate getMaster] getName]"
 +} else {
 +  set from_enable [uninverted_loads $enable_pad]
-+  set mode_pin [$block findITerm u_pad_test_mode/p2c]
-+  set mode_net [expr { $mode_pin eq "NULL" ? "NULL" : [$mode_pin getNet] }]
++  set from_mode [uninverted_loads [$block findInst u_pad_test_mode]]
 +  set sources {}
 +  set inputs {}
 +  foreach pin {A B} {
@@ -41,7 +41,7 @@
 +    set name [pin_name $iterm]
 +    if { [dict exists $from_enable $name] } {
 +      set source scan_en_i
-+    } elseif { $mode_net ne "NULL" && [$iterm getNet] eq $mode_net } {
++    } elseif { [dict exists $from_mode $name] } {
 +      set source test_mode_i
 +    } elseif { [$iterm getNet] ne "NULL" } {
 +      set source "net [[$iterm getNet] getName]"
@@ -54,7 +54,7 @@
 +  set gate_ok [expr { [lsort $sources] eq {scan_en_i test_mode_i} }]
 +  set gate_text [join $inputs ", "]
 +}
-+verdict $gate_ok "u_scan_en_gate ANDs scan_en_i, uninverted, with the test_mode_i pad net ($gate_text)"
++verdict $gate_ok "u_scan_en_gate ANDs scan_en_i with test_mode_i, both uninverted ($gate_text)"
 +
 +# Every scan flop and clock gate takes its scan enable from that gate, uninverted
 +set enable_pins [expr { $gate_ok ? [uninverted_loads $enable_gate] : [dict create] }]

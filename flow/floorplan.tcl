@@ -55,7 +55,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
   } elseif { [$master isCore] } {
     set name [$master getName]
-    if { [dict exists $scan_flop_map $name] } { set master [$db findMaster [dict get $scan_flop_map $name]] }
+    if { [dict exists $scan_flop_q_only_map $name] && [[$inst findITerm Q_N] getNet] eq "NULL" } {
+      set master [$db findMaster [dict get $scan_flop_q_only_map $name]]
+    } elseif { [dict exists $scan_flop_map $name] } {
+      set master [$db findMaster [dict get $scan_flop_map $name]]
+    }
     set cell_area [expr { $cell_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
   }
 }
@@ -68,6 +72,8 @@ set area_core [expr { sqrt(($placed_area + $macro_area) / $core_utilization + $k
 # number of rows and sites, so that the rows fill it and the keep-out lies in its true corner.
 set core_origin [snap_up $ring_margin 3.36]
 set core_size [snap_up [expr { max($ring_die - 2 * $core_origin, $area_core) }] 30.24]
+# A grade of a fixed outline keeps that core, whatever its cells need
+if { [info exists fixed_core_size] } { set core_size $fixed_core_size }
 set die_size [expr { $core_size + 2 * $core_origin }]
 set core_end [expr { $core_origin + $core_size }]
 set utilization [expr { 100.0 * ($placed_area + $macro_area) / ($core_size * $core_size - $keepout_area) }]

@@ -2,6 +2,11 @@
 # Read after the settings of the 100 MHz part, which it overrides where the grade differs. Each flow
 # script reads it through GRADE_SETTINGS, so none of these reaches release 1.1's layout.
 
+# FLOORPLAN
+# The grade keeps release 1.1's outline (die 2,721.60 um square) and with it the pad ring and the macro
+# places, which the floorplan derives from the core
+set fixed_core_size 1995.84               ;# um
+
 # SCAN
 # A flop whose Q_N drives nothing becomes the Q-only scan flop, 1.44 um narrower than sg13g2_sdfrbp_1
 # (63.5 against 68.9 um2). Synthesis still maps to flops with Q_N, whose Q-only kin have no scan twin
