@@ -58,6 +58,7 @@ set antenna_margin 10                     ;# percent below the LEF's ratios
 # DETAILED ROUTE
 # Decap cells placed after routing break the kit's M1.b rule against the wires above them, so they go
 # in before detailed routing and only plain fill comes and goes after it.
+set taper_rounds 2                         ;# reroutes of clock nets with a default-width stretch
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share 3                         ;# gaps out of every four that keep their decap
 set decap_clock_clearance 5.0             ;# um beside clock tree cells

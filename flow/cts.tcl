@@ -202,6 +202,8 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gate buffers: $gate_buffers"
+# A speed grade may drive the gates' buffers through a stronger cell
+if { [llength [info procs clock_gate_drivers]] } { clock_gate_drivers }
 detailed_placement
 
 # TREE BELOW THE TAPS
@@ -277,6 +279,9 @@ foreach tap $taps {
   set_dont_touch [list ${tap}_buffer [$branch getName]]
   puts [format "%s: %d delay cells, mean arrival %.3f ns against %.3f" $tap $cells [mean_arrival $tap] $target]
 }
+
+# A speed grade may balance the SPI registers' clock in test mode
+if { [llength [info procs clock_spi_test_balance]] } { clock_spi_test_balance $target }
 
 # PORT CLOCK IN TEST MODE
 # Straight from the pad's net the port registers see clk_core about a delay cell ahead of the core

@@ -154,7 +154,7 @@ if { [llength $stray] > 0 } { error "signal nets on $clock_trunk_layer: $stray" 
 # CLOCK WIRE TAPERS
 # A clock net with a non-default rule should leave it only to reach a pin. Where the router ran a
 # default-width stretch longer than one cell row (up to 15 um in trial routes, beside crowded pins),
-# the net loses its wire and is routed again ahead of the others, up to two rounds.
+# the net loses its wire and is routed again ahead of the others, for up to taper_rounds rounds.
 proc long_tapers { limit } {
   set decoder [odb::dbWireDecoder]
   set found {}
@@ -185,12 +185,15 @@ proc long_tapers { limit } {
 }
 set row_length [expr { double($row_height) / $dbu }]
 set tapered [long_tapers $row_length]
-for { set round 1 } { [llength $tapered] > 0 && $round <= 2 } { incr round } {
+set rerouted {}
+for { set round 1 } { [llength $tapered] > 0 && $round <= $taper_rounds } { incr round } {
   puts "clock nets with default-width stretches over $row_length um: $tapered"
+  # Nets of earlier rounds go again with the new ones, since one can push another off its rule
+  set rerouted [lsort -unique [concat $rerouted $tapered]]
   global_route -start_incremental
-  foreach name $tapered { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  foreach name $rerouted { odb::dbWire_destroy [[$block findNet $name] getWire] }
   global_route -end_incremental
-  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options -first_nets $tapered
+  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options -first_nets $rerouted
   set tapered [long_tapers $row_length]
 }
 puts "clock nets with default-width stretches over $row_length um: [llength $tapered] left [join $tapered]"

@@ -247,3 +247,65 @@ proc place_before_legalizing {} {
   }
   puts "read capture flops moved beside their DOUT pins: $moved"
 }
+
+# CLOCK GATE DRIVERS
+# A clock gate comes in one size only, and where its buffers spread along a bank pair's DOUT edge its
+# output wire is hundreds of microns long: the gate's slow edge made the read capture flops the
+# latest sinks of the tree. A gate whose buffers span more than clock_gate_span gets a strong buffer
+# beside it that drives them, so that the gate itself sees one short load.
+proc clock_gate_drivers {} {
+  set added 0
+  foreach gate [$::block getInsts] {
+    if { [[$gate getMaster] getName] ne $::clock_gate_master } { continue }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    if { $gate_net eq "NULL" } { continue }
+    set loads {}
+    foreach iterm [$gate_net getITerms] {
+      if { ![$iterm isOutputSignal] } { lappend loads $iterm }
+    }
+    if { [llength $loads] < 2 } { continue }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [grade_sink_place $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span <= $::clock_gate_span } { continue }
+    foreach iterm $loads { $iterm disconnect }
+    lassign [center $gate] x y
+    set net [add_buffer clock_gate_drive_$added $::clock_gate_driver $x [expr { $y + 3.78 }] $gate_net]
+    foreach iterm $loads { $iterm connect $net }
+    incr added
+  }
+  puts "clock gates given a $::clock_gate_driver driver: $added"
+}
+
+# SPI CLOCK IN TEST MODE
+# In test mode the SPI clock mux passes clk_core from a quadrant tap, and the SPI tree below it came
+# out about 0.5 ns shallower than the core tree, which put its registers and lockup latches that far
+# ahead of the core's in scan mode. The functional timing gives the tree's depth below the mux
+# (spi_sck) and the mux's own delay, and delay cells before the mux's clk_core input bring the SPI
+# registers to the core's mean arrival.
+proc clock_spi_test_balance { target } {
+  set mux u_core.u_clkrst.u_spi_clkmux.u_cell
+  set spi_net [[$::block findITerm $mux/X] getNet]
+  set sinks [tree_sinks [list $spi_net]]
+  set depth [expr { [lindex [spread [lmap pin $sinks { get_property $pin arrival_max_rise }]] 2] - [get_property [get_pins $mux/X] arrival_max_rise] }]
+  set mux_delay [expr { [get_property [get_pins $mux/X] arrival_max_rise] - [get_property [get_pins $mux/A0] arrival_max_rise] }]
+  proc test_arrival { mux depth mux_delay } {
+    return [expr { [get_property [get_pins $mux/A1] arrival_max_rise] + $mux_delay + $depth }]
+  }
+  lassign [center [$::block findInst $mux]] x y
+  set cells 0
+  while { $target - [test_arrival $mux $depth $mux_delay] > $::clock_delay_step / 2 && $cells < 6 } {
+    set delay [insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $mux/A1] \
+      -location [list $x [expr { $y + ($cells + 1) * 3.78 }]] -buffer_name clock_spi_scan_delay -net_name clock_spi_scan]
+    set_dont_touch [get_full_name $delay]
+    incr cells
+    estimate_parasitics -placement
+  }
+  puts [format "SPI clock in test mode: %d delay cells, registers at %.3f ns against %.3f (tree %.3f, mux %.3f)" \
+    $cells [test_arrival $mux $depth $mux_delay] $target $depth $mux_delay]
+}
