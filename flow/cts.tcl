@@ -202,8 +202,6 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gate buffers: $gate_buffers"
-# A speed grade may drive the gates' buffers through a stronger cell
-if { [llength [info procs clock_gate_drivers]] } { clock_gate_drivers }
 detailed_placement
 
 # TREE BELOW THE TAPS

@@ -193,7 +193,10 @@ for { set round 1 } { [llength $tapered] > 0 && $round <= $taper_rounds } { incr
   global_route -start_incremental
   foreach name $rerouted { odb::dbWire_destroy [[$block findNet $name] getWire] }
   global_route -end_incremental
-  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$route_options -first_nets $rerouted
+  # After the first round each round routes with a seed of its own, so that a stretch that one seed
+  # keeps is tried another way
+  set round_options [lreplace $route_options 1 1 [expr { $route_seed + $round - 1 }]]
+  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$round_options -first_nets $rerouted
   set tapered [long_tapers $row_length]
 }
 puts "clock nets with default-width stretches over $row_length um: [llength $tapered] left [join $tapered]"

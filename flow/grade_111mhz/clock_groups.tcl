@@ -248,40 +248,6 @@ proc place_before_legalizing {} {
   puts "read capture flops moved beside their DOUT pins: $moved"
 }
 
-# CLOCK GATE DRIVERS
-# A clock gate comes in one size only, and where its buffers spread along a bank pair's DOUT edge its
-# output wire is hundreds of microns long: the gate's slow edge made the read capture flops the
-# latest sinks of the tree. A gate whose buffers span more than clock_gate_span gets a strong buffer
-# beside it that drives them, so that the gate itself sees one short load.
-proc clock_gate_drivers {} {
-  set added 0
-  foreach gate [$::block getInsts] {
-    if { [[$gate getMaster] getName] ne $::clock_gate_master } { continue }
-    set gate_net [[$gate findITerm GCLK] getNet]
-    if { $gate_net eq "NULL" } { continue }
-    set loads {}
-    foreach iterm [$gate_net getITerms] {
-      if { ![$iterm isOutputSignal] } { lappend loads $iterm }
-    }
-    if { [llength $loads] < 2 } { continue }
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [grade_sink_place $iterm] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    if { $span <= $::clock_gate_span } { continue }
-    foreach iterm $loads { $iterm disconnect }
-    lassign [center $gate] x y
-    set net [add_buffer clock_gate_drive_$added $::clock_gate_driver $x [expr { $y + 3.78 }] $gate_net]
-    foreach iterm $loads { $iterm connect $net }
-    incr added
-  }
-  puts "clock gates given a $::clock_gate_driver driver: $added"
-}
-
 # SPI CLOCK IN TEST MODE
 # In test mode the SPI clock mux passes clk_core from a quadrant tap, and the SPI tree below it came
 # out about 0.5 ns shallower than the core tree, which put its registers and lockup latches that far

@@ -21,8 +21,6 @@ set scan_flop_q_only_map {sg13g2_dfrbp_1 sg13g2_sdfrbpq_1}
 source [file join [file dirname [info script]] clock_groups.tcl]
 set clock_leaf_span 150.0                 ;# um
 set clock_tree_options [list -sink_clustering_max_diameter $clock_leaf_span]
-set clock_gate_span 200.0                 ;# um, buffers of one gate further apart get a driver
-set clock_gate_driver sg13g2_buf_8
 
 # READ CAPTURE
 # Registers that take a macro's DOUT pins stand beside them: one further than this moves beside its
@@ -30,6 +28,8 @@ set clock_gate_driver sg13g2_buf_8
 set capture_distance 45.0                 ;# um
 
 # DETAILED ROUTE
-# The parted leaves add clock buffers on double-width nets, and one such net kept a 3.86 um default-
-# width stretch after the second reroute
+# The grade's tree puts more of its buffers among the clock gates, and with one free site beside each
+# gate a buffer's double-width output kept a 3.9 um default-width stretch past the gate in the next
+# row through eight reroutes with new seeds; two free sites cleared it
+set clock_gate_padding 2
 set taper_rounds 4
