@@ -33,3 +33,20 @@ yreka_sfr-scan_gate,setup_slack_ns,0.665962
 yreka_sfr-scan_gate,synth_cells,35922
 yreka_sfr-scan_gate,timed_endpoints,112041
 yreka_sfr-scan_gate,wire_length_um,3.52029e+06
+yreka_sfr_111mhz,bench_cycles_per_word,8
+yreka_sfr_111mhz,bench_latency_cycles,36
+yreka_sfr_111mhz,bench_window_end_ns,90895.5
+yreka_sfr_111mhz,bench_window_start_ns,54895.5
+yreka_sfr_111mhz,cell_area_um2,1.07813e+06
+yreka_sfr_111mhz,core_area_um2,3.98338e+06
+yreka_sfr_111mhz,die_area_um2,7.40711e+06
+yreka_sfr_111mhz,excepted_endpoints,23244
+yreka_sfr_111mhz,exceptions,17
+yreka_sfr_111mhz,hold_slack_ns,0.039017
+yreka_sfr_111mhz,max_delays_ns,9
+yreka_sfr_111mhz,period_ns,9
+yreka_sfr_111mhz,power_mw,125.753
+yreka_sfr_111mhz,setup_slack_ns,0.145947
+yreka_sfr_111mhz,synth_cells,36853
+yreka_sfr_111mhz,timed_endpoints,118535
+yreka_sfr_111mhz,wire_length_um,3.46046e+06
