@@ -49,7 +49,7 @@ grade-stage-%: $(SCAN_GATE_SRC)/design.json
 # The grade's flow through placement, its early sign-off, the patched layout check and the proof of
 # its placed netlist
 GRADE_LAYOUT_CHECK := $(SCAN_GATE_SRC)/flow/check_layout.tcl
-.PHONY: grade-ci grade-views signoff-grade
+.PHONY: grade-ci grade-views signoff-grade grade-picture
 grade-ci: $(GRADE_DESIGN) $(SCAN_GATE_SRC)/design.json
 	@$(GRADE_MAKE) place early layout-check equivalence LAYOUT_CHECK=$(GRADE_LAYOUT_CHECK)
 
@@ -71,3 +71,8 @@ signoff-grade: grade-layout grade-views
 	  CONSTRAINT_DIR=$(GRADE_DIR)/constraints CHECK_PERIOD=$(GRADE_PERIOD) SCAN_CHAINS=$(GRADE)/scan_stitch/scan_chains.txt \
 	  CLOCK_CHECK_ENV="$(GRADE_CLOCK_RULES)" || status=1; \
 	exit $$status
+
+# PICTURE
+# Generated: a reduced copy of the grade's own layout image
+grade-picture: grade-layout
+	convert $(GRADE)/final/$(TOP).png -resize 600x600 -strip doc/images/$(TOP)_111mhz.png
