@@ -12,9 +12,10 @@ The last column names the check that holds each fix, a bench run (by its
 model, or a flow run, and its result. Bench, timing, layout and project check
 results are those of the whole sign-off run S9 on a clean checkout, which
 signed off the release 1.1 layout and the ECO layout of release 1.2 alike, and
-model results those of ``make model`` as recorded in the model notes. The last
-three rows are the review of the release 1.2 plan, the scan-enable qualifier
-made as an ECO.
+model results those of ``make model`` as recorded in the model notes. The
+rows E1 to E3 are the review of the release 1.2 plan, the scan-enable
+qualifier made as an ECO. The rows G1 to G5 are the review of the release 1.3
+plan, the 111 MHz speed grade, and their results are those of run S10.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,67 @@ made as an ECO.
      - The ECO script adds the gate to region port3 before it legalizes it.
      - sign-off placement and frozen placement of the ECO (result: passed in
        S9; the gate did not move in legalization, and no other cell moved)
+   * - release 1.3 review G1
+     - The plan let a macro's clock pin lead its capture flops by what the
+       macro inputs' setup leaves, several nanoseconds at 9 ns. The clock
+       script measures skew over register and macro pins alike, so a lead of
+       0.7 ns fails the 0.6 ns limit with a perfect tree, and a lead over about
+       1.7 ns breaks hold at the routing table's capture flops (DOUT at 1.80 ns
+       at the fast corner).
+     - medium
+     - No lead is counted on, for setup or for hold cells. The capture flops
+       are clocked behind their bank's clock gate (u_capture_gate), so they
+       cannot share the ungated leaf net of the macro's clock pin. The macro
+       pin and its capture gate hang on the same tree, and the 0.6 ns skew
+       limit over register and macro pins bounds any lead. A capture flop
+       further than 45 um from its DOUT pin is moved beside it before
+       legalization.
+     - clock script (``checks/clock_tree.tcl``, skew over register and macro
+       pins), sign-off slack on the grade
+       (result: see S10)
+   * - release 1.3 review G2
+     - 84% of the supply EM budget at 100 MHz comes to about 93% at 9 ns before
+       upsizing, which lands in the densest cells. Taken at 1.25 times, as the
+       plan could be read, it would be 117%.
+     - medium
+     - IR at 1.25 times and supply EM at 1 times the grade's own peak workload,
+       the workload run at 9 ns. Where an EM figure passes 90% of its budget,
+       the grade's own grid files add local via stacks, straps or a density
+       cap.
+     - ``checks/supply_em.tcl`` on the grade's layout at the grade's workload,
+       ``checks/ir_drop.py``
+       (result: see S10)
+   * - release 1.3 review G3
+     - 7.40 ns with 5% OCV is 7.77 ns, which leaves 0.6 ns of the 9 ns cycle,
+       not 0.7 ns, and the read delay rises with the A_CLK slew (7.44 ns at
+       0.6 ns).
+     - low
+     - 0.6 ns in the plan, and at most 0.2 ns of slew at every macro clock pin
+       at the slow corner. The tree builder's clusters are at most 150 um
+       across, and a leaf net that still reaches round a macro pair is parted
+       by side after the tree is built.
+     - clock script's macro clock-pin slew at the slow corner, at most 0.2 ns
+       (result: see S10)
+   * - release 1.3 review G4
+     - The scan budget lets the tester change link inputs at the clock pad's
+       edge, so about 2 ns of hold cells sit on the D pins that func times
+       against the 18 ns port period, and about 0.6 ns of the 3 ns is left.
+     - low
+     - No change to the flow. Hold repair adds delay cells only up to its
+       margin, so the link inputs carry what scan mode needs and no more, and
+       the grade's sign-off measures what is left in func.
+     - sign-off slack in func and scan on the link input D pins
+       (result: see S10)
+   * - release 1.3 review G5
+     - Without the Q-only scan flop the grade has about 3,000 um2, 0.1% of the
+       core, for upsizing inside 52%.
+     - low
+     - The scan stage puts sg13g2_sdfrbpq_1 (63.5 um2 against 68.9 um2)
+       wherever a flop's Q_N drives nothing. The flop map, like the tree
+       clustering, stands in the grade's own files, which release 1.1's
+       scripts read only through GRADE_SETTINGS, so that release 1.1 rebuilds
+       byte for byte.
+     - the layout check's utilization on the placed and routed grade, sign-off
+       LVS and gate simulations of the grade, DEF comparison of release 1.1's
+       rebuild
+       (result: see S10)

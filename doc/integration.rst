@@ -558,6 +558,36 @@ SDC            constraints, one per mode: func, scan and bist
 
 Every timing exception in the SDC carries its reason as a comment.
 
+111 MHz grade
+~~~~~~~~~~~~~
+
+The 111 MHz grade has views of its own, built from its own layout
+(``build/grade_111mhz/final``). ``make views`` writes them to
+``build/views_111mhz``, beside the 100 MHz part's in ``build/views``, with the
+same set of files: ``yreka_sfr.gds``, ``yreka_sfr.lef``, ``yreka_sfr.v``,
+``yreka_sfr_physical.v``, Liberty and SPEF for the slow, typical and fast
+corners (``yreka_sfr_slow.lib``, ``yreka_sfr_slow.spef`` and so on) and SDC for
+the func, scan and bist modes (``yreka_sfr_func.sdc`` and so on). The grade's
+SDC sets clk_core to 9 ns and clk_port and clk_port_fwd to 18 ns in func and
+bist.
+
+The link budgets at 55.6 MHz are taken, as for the 100 MHz part, at the chip's
+pins against clk_port_o at its pad:
+
+- Link inputs may change from 2 ns to 10 ns after the rising edge of
+  clk_port_o at the chip (input delay 10 ns maximum and 2 ns minimum against
+  clk_port_fwd).
+- Link outputs are valid within 12 ns of that edge, which is an output delay
+  of 6 ns in the 18 ns period.
+- The SPI budgets (45% of the spi_sck period) and the scan budgets (25% of the
+  40 ns scan period) are the same as for the 100 MHz part.
+
+At this grade the quiet time of 128 core cycles before each RESTART is
+1.152 us, and an answer within 32 port cycles takes up to 576 ns, so the
+board's round trip must stay below 576 ns. The 600 ns allowed at 100 MHz does
+not hold, and about 540 ns, the same share of the quiet time, is the figure to
+design to.
+
 
 Open items
 ----------

@@ -220,6 +220,23 @@ spi_sck_i runs at up to 10 MHz with high and low times of at least 45 ns. Its
 timing is given with the SPI frame. In test mode clk_core_i also clocks the port
 and SPI logic, and clk_port_o follows clk_core_i.
 
+Speed grades
+~~~~~~~~~~~~
+
+The chip is made in two speed grades. Figures in this document are those of
+the 100 MHz part unless they name the grade.
+
+=========================  ====================  ====================
+clock                      100 MHz part          111 MHz grade
+=========================  ====================  ====================
+clk_core_i                 10 ns (100 MHz)       9 ns (111 MHz)
+clk_port, clk_port_o       20 ns (50 MHz)        18 ns (55.6 MHz)
+spi_sck_i                  100 ns at least       100 ns at least
+clk_core_i in scan test    40 ns (25 MHz)        40 ns (25 MHz)
+=========================  ====================  ====================
+
+Both grades have the same pinout, registers and behaviour.
+
 
 Link interface
 --------------

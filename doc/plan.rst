@@ -832,3 +832,108 @@ rebuild that database.
   held low. A structural query on the patched chip top shows that the core's
   scan enable is the AND of the two pad outputs, so the proof's assumption
   holds whenever test_mode_i is low.
+
+Release 1.3: a 111 MHz speed grade
+----------------------------------
+
+Release 1.3 adds a faster grade of the same chip, for missions whose lanes
+run faster. The core clock is 9 ns (111 MHz) and the port clock and the
+forwarded clock 18 ns (55.6 MHz). The grade keeps release 1.2's RTL, pinout,
+pad ring, outline and macro placement, and the same power grid with local
+additions where its current needs them. Release 1.2 stays the hand-off of the
+100 MHz part, and its build is not changed.
+
+Period
+~~~~~~
+
+The read of a bank macro sets the period. At the slow corner the bank macros
+read in 7.25 to 7.40 ns, and the read delay rises with the slew at the clock
+pin (7.33 ns at 0.2 ns, 7.44 ns at 0.6 ns). With 5% OCV, 7.40 ns becomes about
+7.77 ns. The 0.3 ns setup uncertainty and about 0.33 ns of scan-flop setup then
+leave about 0.6 ns of a 9 ns cycle for the DOUT wires and the skew between the
+macro's clock pin and its capture flops. At 8 ns the read would need a second
+cycle, which the requirements exclude, because they put the bank select and the
+syndrome in the cycle after the registered read. 9 ns is therefore the fastest
+grade of this architecture.
+
+Budgets at 9 ns
+~~~~~~~~~~~~~~~
+
+======================  ====================  ==========
+SDC clock               func, bist            scan
+======================  ====================  ==========
+clk_core                9 ns                  40 ns
+clk_port, clk_port_fwd  18 ns                 not used
+spi_sck                 100 ns, asynchronous  not used
+======================  ====================  ==========
+
+- Port budgets are the board's and do not scale with the clock. Link inputs
+  have 10 ns maximum and 2 ns minimum input delay against clk_port_fwd at its
+  pad. Link outputs are valid within 12 ns of the forwarded edge, which is an
+  output delay of 6 ns in the 18 ns period. SPI inputs and outputs keep 45% of
+  the spi_sck period, and the scan tester's pins 25% of the 40 ns scan period.
+- The SPI to core crossings are bounded to one core period, 9 ns.
+- clk_core insertion stays at most 3.5 ns and skew at most 0.6 ns, over every
+  register and macro clock pin. Every macro clock pin must also see at most
+  0.2 ns of slew at the slow corner, so that the read delay stays near the
+  lower figure above.
+- Utilization is at most 52%, placed and routed.
+- The static IR drop is taken at 1.25 times, and supply EM at 1 times, the
+  grade's own peak workload, which is the workload run at 9 ns. Where an EM
+  figure passes 90% of its budget, the grade's grid takes local via stacks,
+  straps or a density cap in the grade's own files.
+
+Every other target of the requirements applies at this grade as well,
+throughput and first-byte latency in core cycles and memory BIST of the routed
+netlist at 9 ns included.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade is a new layout through the whole flow, from release 1.2's RTL, in a
+build folder of its own (``build/grade_111mhz``). Its files stand in
+``flow/grade_111mhz``:
+
+- ``settings.tcl`` is read after the settings of the 100 MHz part and holds the
+  grade's flop map, tree clustering and capture distance.
+- ``clock_groups.tcl`` holds the procedures that part leaf nets and move
+  capture flops, which the settings hand to the clock tree and placement stages.
+- ``constraints/grade.sdc`` sets core_period 9, crossing_bound 9 and
+  link_output_max 6.
+- ``constraints/func.sdc``, ``scan.sdc`` and ``bist.sdc`` read ``grade.sdc``
+  and then the 100 MHz mode constraints of ``flow/constraints``, which take
+  their figures from it. Func and bist then read ``shift_paths.sdc``.
+- ``constraints/shift_paths.sdc`` sets a false path from the lockup latches in
+  func and bist. A lockup latch's Q drives only SCD pins, and the next flop
+  takes SCD only while scan enable is high, which test_mode_i low prevents at
+  the qualifying gate. Scan mode times these paths at 40 ns, and the
+  scan-enable query and the layout check cover the gate.
+
+Release 1.1's scripts read the grade's files only through GRADE_SETTINGS, so
+that release 1.1 and the ECO layout of release 1.2 still rebuild byte for byte.
+
+The grade changes the flow as follows:
+
+- Scan flop. A flop whose Q_N drives nothing becomes the Q-only scan flop
+  sg13g2_sdfrbpq_1 (63.5 um2 against 68.9 um2 for sg13g2_sdfrbp_1). Synthesis
+  still maps to flops with Q_N, so the choice is made in the scan stage, where
+  the scan twin is picked. The grade's LVS and gate simulations are the trial
+  of the cell.
+- Scan enable. The scan stage takes the core's scan enable from the output of
+  the qualifying gate (u_scan_en_gate). Release 1.1's netlist has no gate, and
+  its scan stage stitches as before.
+- Clock tree. The tree builder's clusters are at most 150 um across. After the
+  tree is built, a leaf net whose pins still reach round a macro pair is parted
+  by the side of the pair that each sink lies on, with a buffer of the leaf's
+  size for each part. A leaf net round bank 3's pair set the worst clock-pin
+  slew of release 1.1.
+- Read capture. A register that takes a macro's DOUT pin and stands further
+  than 45 um from it is moved beside the pin, just outside the macro's halo,
+  before legalization.
+
+Note that the bank capture flops are clocked behind their bank's clock gate
+(u_capture_gate) in the RTL, so they cannot share a leaf net with the macro's
+clock pin, which is not gated. The macro pin and its capture gate hang on the
+same tree. Any lead of the macro's clock over its capture flops is bounded by
+the skew that the clock script measures over register and macro pins alike,
+and the budgets count on no such lead, for setup or for hold cells.
