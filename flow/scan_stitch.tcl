@@ -139,6 +139,7 @@ foreach inst $flops {
 }
 set order_file [open $::env(OUT)/scan_chains.txt w]
 set stage1_ends 0
+set stage1_moves 0
 set spi_heads 0
 set spi_clock_mux [$block findInst u_core.u_clkrst.u_spi_clkmux.u_cell]
 set spi_clock_name [[[$spi_clock_mux findITerm X] getNet] getName]
@@ -187,6 +188,31 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
     incr spi_heads
   }
 
+  # A synchronizer's first stage must feed its own second stage alone, so where its second stage is in
+  # the chain too it moves right ahead of it
+  set moved_stages 1
+  while { $moved_stages } {
+    set moved_stages 0
+    for { set index 0 } { $index < [llength $ordered] - 1 } { incr index } {
+      set name [[lindex $ordered $index] getName]
+      if { ![regexp {^(.*)\.stage1(\\?\[.*|\$.*)?$} $name -> prefix] } { continue }
+      set next [[lindex $ordered [expr { $index + 1 }]] getName]
+      if { [string first $prefix.stage2 $next] == 0 } { continue }
+      set partner -1
+      for { set other 0 } { $other < [llength $ordered] } { incr other } {
+        if { [string first $prefix.stage2 [[lindex $ordered $other] getName]] == 0 } { set partner $other }
+      }
+      if { $partner < 0 } { continue }
+      set stage1 [lindex $ordered $index]
+      set ordered [lreplace $ordered $index $index]
+      if { $partner > $index } { incr partner -1 }
+      set ordered [linsert $ordered $partner $stage1]
+      incr stage1_moves
+      set moved_stages 1
+      break
+    }
+  }
+
   # A synchronizer's first stage may not end a chain, so the last flop that is none moves to the end
   set last [expr { [llength $ordered] - 1 }]
   set index $last
@@ -227,6 +253,7 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
 }
 close $order_file
 puts "chains ending on a synchronizer's first stage moved: $stage1_ends"
+puts "synchronizer first stages moved ahead of their second stage: $stage1_moves"
 puts "chains starting on an SPI flop moved: $spi_heads"
 puts "lockup latches: $lockups"
 global_connect

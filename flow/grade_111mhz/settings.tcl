@@ -27,6 +27,12 @@ set clock_tree_options [list -sink_clustering_max_diameter $clock_leaf_span]
 # pin before legalization (clock_groups.tcl). The bank macros' halo is 20 um.
 set capture_distance 45.0                 ;# um
 
+# GLOBAL ROUTE
+# The router's antenna check read the cumulative Metal4 ratio of a bank's BIST address net at 177
+# where sign-off's reads 247 (limit 200): it counts less of the lower metals at the macro pins. The
+# grade repairs from 30% below the LEF's ratios.
+set antenna_margin 30
+
 # DETAILED ROUTE
 # The grade's tree puts more of its buffers among the clock gates, and with one free site beside each
 # gate a buffer's double-width output kept a 3.9 um default-width stretch past the gate in the next
