@@ -188,8 +188,8 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
     incr spi_heads
   }
 
-  # A synchronizer's first stage must feed its own second stage alone, so where its second stage is in
-  # the chain too it moves right ahead of it
+  # A synchronizer's first stage may feed no lockup latch, so where the next flop hangs on another
+  # clock branch and its second stage is in the chain too, it moves right ahead of its second stage
   set moved_stages 1
   while { $moved_stages } {
     set moved_stages 0
@@ -197,7 +197,7 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
       set name [[lindex $ordered $index] getName]
       if { ![regexp {^(.*)\.stage1(\\?\[.*|\$.*)?$} $name -> prefix] } { continue }
       set next [[lindex $ordered [expr { $index + 1 }]] getName]
-      if { [string first $prefix.stage2 $next] == 0 } { continue }
+      if { [dict get $branch_of $next] eq [dict get $branch_of $name] } { continue }
       set partner -1
       for { set other 0 } { $other < [llength $ordered] } { incr other } {
         if { [string first $prefix.stage2 [[lindex $ordered $other] getName]] == 0 } { set partner $other }
@@ -253,7 +253,7 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
 }
 close $order_file
 puts "chains ending on a synchronizer's first stage moved: $stage1_ends"
-puts "synchronizer first stages moved ahead of their second stage: $stage1_moves"
+puts "synchronizer first stages moved off a branch change: $stage1_moves"
 puts "chains starting on an SPI flop moved: $spi_heads"
 puts "lockup latches: $lockups"
 global_connect
