@@ -15,7 +15,8 @@ signed off the release 1.1 layout and the ECO layout of release 1.2 alike, and
 model results those of ``make model`` as recorded in the model notes. The
 rows E1 to E3 are the review of the release 1.2 plan, the scan-enable
 qualifier made as an ECO. The rows G1 to G5 are the review of the release 1.3
-plan, the 111 MHz speed grade, and their results are those of run S10.
+plan, the 111 MHz speed grade, and their results are those of the grade's layout L7 and of
+the project's checks on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -283,19 +284,24 @@ plan, the 111 MHz speed grade, and their results are those of run S10.
        legalization.
      - clock script (``checks/clock_tree.tcl``, skew over register and macro
        pins), sign-off slack on the grade
-       (result: see S10)
+       (result: passed on layout L7; skew 0.474 ns at the slow corner, the macro
+       clock pins 0.27 to 0.41 ns ahead of their capture flops, read capture
+       setup +0.357 ns; the capture flops behind the bank's clock gate do not
+       share the macro's leaf net, which would take an RTL change)
    * - release 1.3 review G2
      - 84% of the supply EM budget at 100 MHz comes to about 93% at 9 ns before
        upsizing, which lands in the densest cells. Taken at 1.25 times, as the
        plan could be read, it would be 117%.
      - medium
      - IR at 1.25 times and supply EM at 1 times the grade's own peak workload,
-       the workload run at 9 ns. Where an EM figure passes 90% of its budget,
-       the grade's own grid files add local via stacks, straps or a density
-       cap.
+       the workload run at 9 ns. The local via stacks, straps or density cap
+       that the plan asks for where an EM figure passes 90% of its budget are
+       not made yet: the grade keeps release 1.1's grid.
      - ``checks/supply_em.tcl`` on the grade's layout at the grade's workload,
        ``checks/ir_drop.py``
-       (result: see S10)
+       (result: open; IR 0.42% on both rails at 1.25 times, EM 98% of its
+       budget on VDD and 73% on VSS at the workload, and no grid addition yet
+       where it passes 90%; the trial layouts read 79 to 87%)
    * - release 1.3 review G3
      - 7.40 ns with 5% OCV is 7.77 ns, which leaves 0.6 ns of the 9 ns cycle,
        not 0.7 ns, and the read delay rises with the A_CLK slew (7.44 ns at
@@ -306,7 +312,8 @@ plan, the 111 MHz speed grade, and their results are those of run S10.
        across, and a leaf net that still reaches round a macro pair is parted
        by side after the tree is built.
      - clock script's macro clock-pin slew at the slow corner, at most 0.2 ns
-       (result: see S10)
+       (result: passed on layout L7; 0.136 ns at most, and no leaf net round a macro
+       pair)
    * - release 1.3 review G4
      - The scan budget lets the tester change link inputs at the clock pad's
        edge, so about 2 ns of hold cells sit on the D pins that func times
@@ -316,7 +323,8 @@ plan, the 111 MHz speed grade, and their results are those of run S10.
        margin, so the link inputs carry what scan mode needs and no more, and
        the grade's sign-off measures what is left in func.
      - sign-off slack in func and scan on the link input D pins
-       (result: see S10)
+       (result: passed on layout L7; +0.237 ns func setup at the slow corner, the
+       grade's worst, and +0.052 ns scan hold at the fast corner)
    * - release 1.3 review G5
      - Without the Q-only scan flop the grade has about 3,000 um2, 0.1% of the
        core, for upsizing inside 52%.
@@ -329,4 +337,6 @@ plan, the 111 MHz speed grade, and their results are those of run S10.
      - the layout check's utilization on the placed and routed grade, sign-off
        LVS and gate simulations of the grade, DEF comparison of release 1.1's
        rebuild
-       (result: see S10)
+       (result: passed on layout L7; 8,453 of 11,396 scan flops Q-only, 50.1%
+       placed and 50.9% routed, release 1.1's and the ECO's DEF the same as
+       S9's byte for byte)

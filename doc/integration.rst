@@ -584,9 +584,8 @@ pins against clk_port_o at its pad:
 
 At this grade the quiet time of 128 core cycles before each RESTART is
 1.152 us, and an answer within 32 port cycles takes up to 576 ns, so the
-board's round trip must stay below 576 ns. The 600 ns allowed at 100 MHz does
-not hold, and about 540 ns, the same share of the quiet time, is the figure to
-design to.
+board's round trip must stay below 576 ns. About 540 ns leaves the same margin
+as the 600 ns of the 100 MHz part.
 
 
 Open items

@@ -841,7 +841,7 @@ run faster. The core clock is 9 ns (111 MHz) and the port clock and the
 forwarded clock 18 ns (55.6 MHz). The grade keeps release 1.2's RTL, pinout,
 pad ring, outline and macro placement, and the same power grid with local
 additions where its current needs them. Release 1.2 stays the hand-off of the
-100 MHz part, and its build is not changed.
+100 MHz part, and its layouts still rebuild byte for byte.
 
 Period
 ~~~~~~
@@ -933,7 +933,17 @@ The grade changes the flow as follows:
 
 Note that the bank capture flops are clocked behind their bank's clock gate
 (u_capture_gate) in the RTL, so they cannot share a leaf net with the macro's
-clock pin, which is not gated. The macro pin and its capture gate hang on the
-same tree. Any lead of the macro's clock over its capture flops is bounded by
-the skew that the clock script measures over register and macro pins alike,
-and the budgets count on no such lead, for setup or for hold cells.
+clock pin, which is not gated. The macro pin hangs on the core tree like a
+register, and any lead of the macro's clock over its capture flops is bounded
+by the skew that the clock script measures over register and macro pins alike.
+The budgets count on no such lead, for setup or for hold cells.
+
+The first layouts of the grade also showed three needs that the plan had not
+listed, and the grade's files cover them. Outside scan mode the lockup
+latches' paths to SCD pins pair clk_core's falling edge with spi_sck and
+clk_port edges 0.5 ns apart, so ``shift_paths.sdc`` bounds them to one core
+period with no hold check. The SPI tree came out about 0.5 ns shallower than
+the core tree, so a delay cell before the SPI clock mux's test input keeps the
+SPI registers and their lockup latches within the core's spread in scan mode.
+Two free sites beside each clock gate, against one in the 100 MHz part, leave a
+tree buffer's double-width output room to reach its pin.
