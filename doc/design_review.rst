@@ -15,7 +15,7 @@ signed off the release 1.1 layout and the ECO layout of release 1.2 alike, and
 model results those of ``make model`` as recorded in the model notes. The
 rows E1 to E3 are the review of the release 1.2 plan, the scan-enable
 qualifier made as an ECO. The rows G1 to G5 are the review of the release 1.3
-plan, the 111 MHz speed grade, and their results are those of the grade's layout L7 and of
+plan, the 111 MHz speed grade, and their results are those of run S10 and of
 the project's checks on the same layout.
 
 .. list-table::
@@ -284,7 +284,7 @@ the project's checks on the same layout.
        legalization.
      - clock script (``checks/clock_tree.tcl``, skew over register and macro
        pins), sign-off slack on the grade
-       (result: passed on layout L7; skew 0.474 ns at the slow corner, the macro
+       (result: passed in S10; skew 0.473 ns at the slow corner, the macro
        clock pins 0.27 to 0.41 ns ahead of their capture flops, read capture
        setup +0.357 ns; the capture flops behind the bank's clock gate do not
        share the macro's leaf net, which would take an RTL change)
@@ -312,7 +312,7 @@ the project's checks on the same layout.
        across, and a leaf net that still reaches round a macro pair is parted
        by side after the tree is built.
      - clock script's macro clock-pin slew at the slow corner, at most 0.2 ns
-       (result: passed on layout L7; 0.136 ns at most, and no leaf net round a macro
+       (result: passed in S10; 0.136 ns at most, and no leaf net round a macro
        pair)
    * - release 1.3 review G4
      - The scan budget lets the tester change link inputs at the clock pad's
@@ -323,7 +323,7 @@ the project's checks on the same layout.
        margin, so the link inputs carry what scan mode needs and no more, and
        the grade's sign-off measures what is left in func.
      - sign-off slack in func and scan on the link input D pins
-       (result: passed on layout L7; +0.237 ns func setup at the slow corner, the
+       (result: passed in S10; +0.237 ns func setup at the slow corner, the
        grade's worst, and +0.052 ns scan hold at the fast corner)
    * - release 1.3 review G5
      - Without the Q-only scan flop the grade has about 3,000 um2, 0.1% of the
@@ -337,6 +337,6 @@ the project's checks on the same layout.
      - the layout check's utilization on the placed and routed grade, sign-off
        LVS and gate simulations of the grade, DEF comparison of release 1.1's
        rebuild
-       (result: passed on layout L7; 8,453 of 11,396 scan flops Q-only, 50.1%
+       (result: passed in S10; 8,453 of 11,396 scan flops Q-only, 50.1%
        placed and 50.9% routed, release 1.1's and the ECO's DEF the same as
        S9's byte for byte)
