@@ -95,15 +95,20 @@ bist-netlist:
 
 # TIMED MEMORY BIST ON THE NETLIST
 # The kit's timed models take an SDF that OpenROAD's timer writes from sign-off's parasitics, in a
-# session of its own for each corner, with the slow corner's maximum and the fast corner's minimum
-# delays. The simulator annotates no two-state run, so this one runs in four states: the macros'
+# session of its own for each corner, with the slow and typical corners' maximum and the fast
+# corner's minimum delays (the timer writes each corner's minimum and maximum, and no typical
+# value). The simulator annotates no two-state run, so this one runs in four states: the macros'
 # arrays start at zero (--x-initial 0) and the registers at X until the first reset. Timing checks
 # only report, and every row of the report outside the reset windows that the wrapper prints fails.
 # The SDF is written under func.sdc, whose case analysis holds for the whole bench run, where
 # bist.sdc holds the BIST flag at 1, which the bench sets only for the March test. The timer writes
-# the same delays under both.
-BIST_TIMED_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+# the same delays under both. The scan flops' SCD setup checks, which the Liberty applies only while
+# SCE is high, leave the SDF where the bench's scan enable drives SCE through buffers, delay cells
+# and inverter pairs, and a module that the SDF script writes fails the run if that enable is ever
+# anything but 0 after the first reset release (bist_timed_sdf.tcl).
+BIST_TIMED_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 BIST_TIMED_DELAYS.slow_1p08V_125C := MAXIMUM
+BIST_TIMED_DELAYS.typ_1p20V_25C := MAXIMUM
 BIST_TIMED_DELAYS.fast_1p32V_m40C := MINIMUM
 TIMED_SIM_FLAGS := --timescale 1ns/1ps --threads 3 --x-initial 0 $(addprefix -v ,$(SIM_MODELS)) checks/layout_cells.v
 BIST_TIMED_WINDOWS := BEGIN { windows = 0 } \
@@ -121,13 +126,13 @@ bist-timed:
 	@test -r $(CHECK_NETLIST) -a -r $(CHECK_DEF) || { echo "timed memory BIST: FAIL, cannot read $(CHECK_NETLIST) and $(CHECK_DEF)"; exit 1; }
 	@failed=0; \
 	$(foreach c,$(BIST_TIMED_CORNERS),\
-	base=$(CHECKS_OUT)/bist_timed.$(c); rm -f $$base.sdf $$base.standin.sdf $$base.tchk.tsv; \
+	base=$(CHECKS_OUT)/bist_timed.$(c); rm -f $$base.sdf $$base.standin.sdf $$base.tchk.tsv $$base.scan_enable.sv; \
 	echo "timed memory BIST, $(c), $(BIST_TIMED_DELAYS.$(c)) delays, on $(CHECK_NETLIST)"; \
 	start=$$(date +%s); \
 	DEF=$(CHECK_DEF) LEFS="$(LEFS)" LIBS="$(CORNER_LIBS.$(c))" SDC=$(CONSTRAINT_DIR)/func.sdc CORNER=$(c) \
-	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef SDF=$$base.sdf STANDIN_SDF=$$base.standin.sdf \
+	SPEF=$(SIGNOFF_OUT)/parasitics/$(c).spef SDF=$$base.sdf STANDIN_SDF=$$base.standin.sdf SCAN_ENABLE_SV=$$base.scan_enable.sv \
 	openroad -no_splash -threads 4 -exit checks/bist_timed_sdf.tcl > $$base.sdf.log 2>&1; status=$$?; \
-	grep -E "^(PASS|FAIL|parasitics|antenna|SDF entries|macro stand-ins|      )" $$base.sdf.log; \
+	grep -E "^(PASS|FAIL|parasitics|antenna|scan data|SDF entries|macro stand-ins|      )" $$base.sdf.log; \
 	echo "SDF run time $$(( $$(date +%s) - start )) s"; \
 	expected=$$(sed -n 's/^SDF entries left unapplied: \([0-9]*\)$$/\1/p' $$base.sdf.log); \
 	if test $$status != 0 || test -z "$$expected" || ! grep -q "^PASS  SDF" $$base.sdf.log; then \
@@ -139,12 +144,12 @@ bist-timed:
 	    echo "note: the macros' checks are annotated from the same file, without the conditions that the timer writes"; \
 	    echo "note: timing checks report without turning outputs to X"; } > $$base.log; \
 	  start=$$(date +%s); \
-	  $(SIMULATOR) $(TIMED_SIM_FLAGS) --top yreka_sfr_tb --top bist_timed_sdf +incdir+tb tb/yreka_sfr_tb.sv \
-	    checks/bist_timed_sdf.sv $(CHECK_NETLIST) +test=bist +period_ns=$(CHECK_PERIOD) +sdf=$$base.sdf \
+	  $(SIMULATOR) $(TIMED_SIM_FLAGS) --top yreka_sfr_tb --top bist_timed_sdf --top bist_scan_enable +incdir+tb tb/yreka_sfr_tb.sv \
+	    checks/bist_timed_sdf.sv $$base.scan_enable.sv $(CHECK_NETLIST) +test=bist +period_ns=$(CHECK_PERIOD) +sdf=$$base.sdf \
 	    +standin_sdf=$$base.standin.sdf +delays=$(BIST_TIMED_DELAYS.$(c)) -tchk_report $$base.tchk.tsv \
 	    >> $$base.log 2>&1; status=$$?; \
 	  echo "simulation run time $$(( $$(date +%s) - start )) s"; \
-	  grep -E "^(test |BENCH|[0-9]+ errors|reset window|\[tchk\])|error:" $$base.log | head -30; \
+	  grep -E "^(test |BENCH|[0-9]+ errors|reset window|scan enable|\[tchk\])|error:" $$base.log | head -30; \
 	  unapplied=$$(sed -n "s|^poppy: warning: $$base.sdf: \([0-9]*\) entries were not applied$$|\1|p" $$base.log); \
 	  reported=$$(sed -n 's/^\[tchk\] timing checks (report-only, unit 1ps): \([0-9]*\) violation.*/\1/p' $$base.log); \
 	  messages=$$(grep -iE "sdf" $$base.log | grep -vE "^note: |^SDF $$base\.(standin\.)?sdf, [A-Z]+ delays, on |^poppy: warning: $$base\.sdf: [0-9]+ entries were not applied$$"); \
@@ -156,6 +161,7 @@ bist-timed:
 	    && test "$$(grep -E '^BENCH (PASS|FAIL)$$' $$base.log | tail -1)" = "BENCH PASS" \
 	    && test "$${unapplied:-0}" = "$$expected" && test -z "$$messages" \
 	    && test -n "$$reported" && test "$$reported" = "$$rows" && test $$checks = 0 \
+	    && grep -qE "^scan enable [^ ]+ after the first reset release: [0-9]+ events, PASS$$" $$base.log \
 	    && echo "timed memory BIST, $(c): PASS" \
 	    || { echo "timed memory BIST, $(c): FAIL, see $$base.log"; failed=1; }; \
 	fi; )\
