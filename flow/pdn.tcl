@@ -69,6 +69,40 @@ set trunk_clearances [list \
 add_straps TopMetal1 $core_low $core_high [expr { $center + $strap_pitch / 4 }] $trunk_clearances
 add_straps TopMetal2 $core_bottom $core_top [expr { $keepout_south - $keepout_margin - $strap_width / 2 }] {}
 
+# COMPANION STRAPS
+# A layout's settings may name x ranges (strap_companions) where each TopMetal1 strap of the pattern
+# gets a strap of the other net strap_companion_offset from it, VDD's companion to the east and VSS's
+# to the west. A rail there then meets a strap of its net within 50 + offset um, not 100, so it
+# carries less of its row's current.
+if { [info exists strap_companions] } {
+  set step [expr { $strap_pitch / 2 }]
+  set anchor [expr { $center + $strap_pitch / 4 }]
+  set companions 0
+  foreach range $strap_companions {
+    lassign $range low high
+    set index [expr { int(ceil(($low - $anchor) / $step)) }]
+    while { [set position [expr { $anchor + $index * $step }]] <= $high } {
+      set side [expr { ($index & 1) ? -1 : 1 }]
+      set companion [expr { $position + $side * $strap_companion_offset }]
+      set clear [expr { $position - $strap_width >= $core_low && $position + $strap_width < $core_high
+                        && $companion - $strap_width >= $core_low && $companion + $strap_width < $core_high }]
+      foreach { trunk half_width } $trunk_clearances {
+        foreach place [list $position $companion] {
+          if { abs($place - $trunk) < $half_width + $strap_width / 2 } { set clear 0 }
+        }
+      }
+      if { $clear } {
+        add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+          -nets [lindex $supply_nets [expr { ($index + 1) & 1 }]] -number_of_straps 1 -extend_to_core_ring \
+          -offset [expr { $companion - $core_low }]
+        incr companions
+      }
+      incr index
+    }
+  }
+  puts "companion straps: $companions on TopMetal1"
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -7,6 +7,18 @@
 # places, which the floorplan derives from the core
 set fixed_core_size 1995.84               ;# um
 
+# SUPPLY GRID
+# Release 1.1's grid, with companion straps (pdn.tcl) over the logic column east of banks 1 and 3.
+# On L7 a VDD rail there (y 1,432.62 um, between the bank rows) carried 90 uA through a flop's
+# 0.26 um pin, 98% of the EM budget at the peak workload; no other Metal1 segment of either net
+# passed 80%. The rails of that column meet a strap of their net every 100 um, and the companions
+# cut that to 40 and 60 um. At 8 um between the centres the grid tool drew none of them. Taken up
+# to the core's east edge (L8), VSS rose to 92% on a rail just east of the last VSS companion, on
+# its way to the VSS ring, so the range ends before the strap pair nearest the ring (L9: VDD 71%,
+# VSS 83%).
+set strap_companions {{1900.0 2280.0}}    ;# um, x ranges
+set strap_companion_offset 10.0           ;# um between the centres: 4 um between 6 um straps
+
 # SCAN
 # A flop whose Q_N drives nothing becomes the Q-only scan flop, 1.44 um narrower than sg13g2_sdfrbp_1
 # (63.5 against 68.9 um2). Synthesis still maps to flops with Q_N, whose Q-only kin have no scan twin
