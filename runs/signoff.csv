@@ -37,16 +37,16 @@ yreka_sfr_111mhz,bench_cycles_per_word,8
 yreka_sfr_111mhz,bench_latency_cycles,36
 yreka_sfr_111mhz,bench_window_end_ns,90895.5
 yreka_sfr_111mhz,bench_window_start_ns,54895.5
-yreka_sfr_111mhz,cell_area_um2,1.0778e+06
+yreka_sfr_111mhz,cell_area_um2,1.07927e+06
 yreka_sfr_111mhz,core_area_um2,3.98338e+06
 yreka_sfr_111mhz,die_area_um2,7.40711e+06
-yreka_sfr_111mhz,excepted_endpoints,23250
+yreka_sfr_111mhz,excepted_endpoints,23266
 yreka_sfr_111mhz,exceptions,17
-yreka_sfr_111mhz,hold_slack_ns,0.037227
+yreka_sfr_111mhz,hold_slack_ns,0.038074
 yreka_sfr_111mhz,max_delays_ns,9
 yreka_sfr_111mhz,period_ns,9
-yreka_sfr_111mhz,power_mw,125.703
-yreka_sfr_111mhz,setup_slack_ns,0.236621
+yreka_sfr_111mhz,power_mw,125.57
+yreka_sfr_111mhz,setup_slack_ns,0.155874
 yreka_sfr_111mhz,synth_cells,36853
-yreka_sfr_111mhz,timed_endpoints,118538
-yreka_sfr_111mhz,wire_length_um,3.48508e+06
+yreka_sfr_111mhz,timed_endpoints,118546
+yreka_sfr_111mhz,wire_length_um,3.46781e+06
