@@ -15,7 +15,7 @@ signed off the release 1.1 layout and the ECO layout of release 1.2 alike, and
 model results those of ``make model`` as recorded in the model notes. The
 rows E1 to E3 are the review of the release 1.2 plan, the scan-enable
 qualifier made as an ECO. The rows G1 to G5 are the review of the release 1.3
-plan, the 111 MHz speed grade, and their results are those of run S10 and of
+plan, the 111 MHz speed grade, and their results are those of run S11 and of
 the project's checks on the same layout.
 
 .. list-table::
@@ -284,9 +284,9 @@ the project's checks on the same layout.
        legalization.
      - clock script (``checks/clock_tree.tcl``, skew over register and macro
        pins), sign-off slack on the grade
-       (result: passed in S10; skew 0.473 ns at the slow corner, the macro
-       clock pins 0.27 to 0.41 ns ahead of their capture flops, read capture
-       setup +0.357 ns; the capture flops behind the bank's clock gate do not
+       (result: passed in S11; skew 0.491 ns at most at the slow corner, read
+       capture setup +0.323 ns; in S10 the macro clock pins stood 0.27 to
+       0.41 ns ahead of their capture flops; the capture flops behind the bank's clock gate do not
        share the macro's leaf net, which would take an RTL change)
    * - release 1.3 review G2
      - 84% of the supply EM budget at 100 MHz comes to about 93% at 9 ns before
@@ -294,14 +294,16 @@ the project's checks on the same layout.
        plan could be read, it would be 117%.
      - medium
      - IR at 1.25 times and supply EM at 1 times the grade's own peak workload,
-       the workload run at 9 ns. The local via stacks, straps or density cap
-       that the plan asks for where an EM figure passes 90% of its budget are
-       not made yet: the grade keeps release 1.1's grid.
+       the workload run at 9 ns. Where an EM figure passed 90% of its budget
+       (98% on a VDD rail east of banks 1 and 3 in S10), the grade's grid adds
+       a companion TopMetal1 strap of the other net beside each strap of that
+       column (``strap_companions`` in the grade's settings), so that a rail
+       there meets a strap of its net every 40 or 60 um, not 100.
      - ``checks/supply_em.tcl`` on the grade's layout at the grade's workload,
        ``checks/ir_drop.py``
-       (result: open; IR 0.42% on both rails at 1.25 times, EM 98% of its
-       budget on VDD and 73% on VSS at the workload, and no grid addition yet
-       where it passes 90%; the trial layouts read 79 to 87%)
+       (result: passed in S11; IR 0.41% on both rails at 1.25 times, EM 71%
+       of its budget on VDD and 83% on VSS at the workload; S10, without the
+       companions, read 98% and 73%)
    * - release 1.3 review G3
      - 7.40 ns with 5% OCV is 7.77 ns, which leaves 0.6 ns of the 9 ns cycle,
        not 0.7 ns, and the read delay rises with the A_CLK slew (7.44 ns at
@@ -312,7 +314,7 @@ the project's checks on the same layout.
        across, and a leaf net that still reaches round a macro pair is parted
        by side after the tree is built.
      - clock script's macro clock-pin slew at the slow corner, at most 0.2 ns
-       (result: passed in S10; 0.136 ns at most, and no leaf net round a macro
+       (result: passed in S11; 0.134 ns at most, and no leaf net round a macro
        pair)
    * - release 1.3 review G4
      - The scan budget lets the tester change link inputs at the clock pad's
@@ -323,8 +325,9 @@ the project's checks on the same layout.
        margin, so the link inputs carry what scan mode needs and no more, and
        the grade's sign-off measures what is left in func.
      - sign-off slack in func and scan on the link input D pins
-       (result: passed in S10; +0.237 ns func setup at the slow corner, the
-       grade's worst, and +0.052 ns scan hold at the fast corner)
+       (result: passed in S11; +0.177 ns func setup at the slow corner, the
+       grade's worst in func behind scan mode's reset bound at +0.156 ns, and
+       +0.038 ns scan hold at the fast corner)
    * - release 1.3 review G5
      - Without the Q-only scan flop the grade has about 3,000 um2, 0.1% of the
        core, for upsizing inside 52%.
@@ -337,6 +340,6 @@ the project's checks on the same layout.
      - the layout check's utilization on the placed and routed grade, sign-off
        LVS and gate simulations of the grade, DEF comparison of release 1.1's
        rebuild
-       (result: passed in S10; 8,453 of 11,396 scan flops Q-only, 50.1%
-       placed and 50.9% routed, release 1.1's and the ECO's DEF the same as
+       (result: passed in S11; 8,453 of 11,396 scan flops Q-only, 50.1%
+       placed and 51.0% routed, release 1.1's and the ECO's DEF the same as
        S9's byte for byte)

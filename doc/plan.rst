@@ -895,7 +895,8 @@ build folder of its own (``build/grade_111mhz``). Its files stand in
 ``flow/grade_111mhz``:
 
 - ``settings.tcl`` is read after the settings of the 100 MHz part and holds the
-  grade's flop map, tree clustering and capture distance.
+  grade's flop map, tree clustering, capture distance and the x ranges of its
+  companion supply straps.
 - ``clock_groups.tcl`` holds the procedures that part leaf nets and move
   capture flops, which the settings hand to the clock tree and placement stages.
 - ``constraints/grade.sdc`` sets core_period 9, crossing_bound 9 and
@@ -907,7 +908,9 @@ build folder of its own (``build/grade_111mhz``). Its files stand in
   func and bist. A lockup latch's Q drives only SCD pins, and the next flop
   takes SCD only while scan enable is high, which test_mode_i low prevents at
   the qualifying gate. Scan mode times these paths at 40 ns, and the
-  scan-enable query and the layout check cover the gate.
+  scan-enable query and the layout check cover the gate. The timed BIST
+  simulation, a functional run, fails if the gate's output leaves 0 after the
+  first reset release.
 
 Release 1.1's scripts read the grade's files only through GRADE_SETTINGS, so
 that release 1.1 and the ECO layout of release 1.2 still rebuild byte for byte.
@@ -930,6 +933,13 @@ The grade changes the flow as follows:
 - Read capture. A register that takes a macro's DOUT pin and stands further
   than 45 um from it is moved beside the pin, just outside the macro's halo,
   before legalization.
+- Supply grid. Release 1.1's grid, with a companion TopMetal1 strap of the
+  other net 10 um beside each strap between x = 1,900 and 2,280 um, the logic
+  column east of banks 1 and 3. There a VDD rail between the bank rows read
+  98% of its EM budget at the grade's workload; with the companions a rail
+  meets a strap of its net every 40 or 60 um in place of 100. The range stops
+  before the strap pair nearest the east ring, where a companion raised the
+  VSS rails that run on to the ring to 92%.
 
 Note that the bank capture flops are clocked behind their bank's clock gate
 (u_capture_gate) in the RTL, so they cannot share a leaf net with the macro's
