@@ -42,13 +42,13 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 # content of its script, settings or input has changed.
 define layout_stage
 $(BUILD)/$(3)/inputs.sha: FORCE $(2)
-	@$(SIGNATURE) $$@ flow/$(1).tcl $(LAYOUT_SCRIPTS) $(2) $(SDC_FILES) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS)
+	@$(SIGNATURE) $$@ $(or $(4),flow/$(1).tcl) $(LAYOUT_SCRIPTS) $(2) $(SDC_FILES) -- $(TOOL_VERSIONS) $(THREADS) $(LEFS) $(SLOW_LIBS)
 
 $(BUILD)/$(3)/$(TOP).odb: $(BUILD)/$(3)/inputs.sha
 	@mkdir -p $$(@D)
 	@start=$$$$(date +%s%N); \
 	IN=$(2) OUT=$$(@D) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
-	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $$(@D)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $$(@D)/$(1).log $(or $(4),flow/$(1).tcl) > /dev/null 2>&1 \
 	  || { tail -30 $$(@D)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" | tee $$(@D)/runtime.txt
 endef
@@ -57,7 +57,16 @@ $(eval $(call layout_stage,floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,scan_insert,$(BUILD)/floorplan/$(TOP).odb,scan_insert))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_insert/$(TOP).odb,pdn))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb,global_place))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(TOP).odb,scan_stitch))
+# A layout with spare cells places them, and builds its reset and scan-enable trees, in a stage of
+# its own between global placement and the scan stitch
+SPARES_SCRIPT ?=
+ifneq ($(SPARES_SCRIPT),)
+$(eval $(call layout_stage,spares,$(BUILD)/global_place/$(TOP).odb,spares,$(SPARES_SCRIPT)))
+STITCH_INPUT := $(BUILD)/spares/$(TOP).odb
+else
+STITCH_INPUT := $(BUILD)/global_place/$(TOP).odb
+endif
+$(eval $(call layout_stage,scan_stitch,$(STITCH_INPUT),scan_stitch))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/$(TOP).odb,place))
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
