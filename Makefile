@@ -13,6 +13,8 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/scan_gate.mk
 include tools/grade.mk
+include tools/spares.mk
+include tools/quarantine.mk
 
 # CONTINUOUS INTEGRATION
 ci: bench scan-gate-bench place early layout-check equivalence grade-ci
