@@ -650,7 +650,8 @@ addr   name          access  reset   bits
 0x00   ID            RO      0x5346  constant
 0x01   STATUS        RO      n/a     [3:0] link up per port, [7:4] in service per port,
                                      [8] BIST running, [9] all queues empty, [10] no open
-                                     packets, [12] TOKEN_BUCKETS is not 0 (reads 1)
+                                     packets, [11] any source quarantined (from release 1.4),
+                                     [12] TOKEN_BUCKETS is not 0 (reads 1)
 0x02   CONTROL       RW      0x000F  [3:0] port in service
 0x03   BIST_CONTROL  W       n/a     write [0] = 1 to start BIST
 0x04   BIST_STATUS   RO      0x0000  [8:0] done per macro, [14] last start refused, [15] running
@@ -699,6 +700,10 @@ Fields
 
 - STATUS. Bit 9 is 1 when no output queue holds a packet. Bit 10 is 1 when no
   receive side has a packet open and no transmit side is in the middle of one.
+  From release 1.4, bit 11 is 1 while any port has a source quarantined, which
+  is the OR of QUARANTINE[14] of the four ports, so that one read gives the
+  state of the health monitor. It follows the quarantine bits in the cycle of
+  the read, as QUARANTINE[14] does. In release 1.2 and earlier it reads 0.
 - CONTROL. Clearing bit p takes port p out of service (see Link state).
   Setting it puts the port back in service and sends RESTART.
 - BIST_CONTROL. A start is refused unless every port is out of service, no

@@ -253,6 +253,17 @@ class Switch:
     def healthy(self):
         return [self.link_up[p] and self.in_service[p] for p in range(PORTS)]
 
+    def status(self, release=(1, 4)):
+        """STATUS bits that follow from port state: [3:0], [7:4], [11] and [12]."""
+        value = 1 << 12
+        for p in range(PORTS):
+            value |= int(self.link_up[p]) << p
+            value |= int(self.in_service[p]) << (4 + p)
+        # any source quarantined on any port, read from release 1.4
+        if release >= (1, 4) and any(self.quarantine):
+            value |= 1 << 11
+        return value
+
     def lookup(self, destination):
         data, stored = table_unentry(self.table[destination])
         status, data, _, _ = table_decode(data, stored)
@@ -362,6 +373,7 @@ class Switch:
             "dropped": self.dropped,
             "counters": self.counters.as_dict(),
             "quarantine": {str(p): sorted(self.quarantine[p]) for p in range(PORTS)},
+            "status": self.status(),
         }
 
 
@@ -512,6 +524,17 @@ def selftest(overrides):
     check("scenario errors", result["counters"]["errors"], SCENARIO_EXPECT["errors"])
     check("scenario drop counters", result["counters"]["drops"], SCENARIO_EXPECT["drops"])
     check("scenario quarantine", result["quarantine"]["1"], SCENARIO_EXPECT["quarantine_1"])
+    check("scenario status", result["status"], 0x18FF)
+
+    # STATUS[11] over the quarantine state, and its absence before release 1.4
+    switch = Switch({"link_up": [True, False, True, True]})
+    check("status without quarantine", switch.status(), 0x10FD)
+    for port in range(PORTS):
+        switch.quarantine[port].add(0x40 + port)
+        check("status port %d quarantined" % port, switch.status() >> 11 & 1, 1)
+        check("status port %d before release 1.4" % port, switch.status((1, 2)) >> 11 & 1, 0)
+        switch.quarantine[port].clear()
+        check("status port %d cleared" % port, switch.status(), 0x10FD)
 
     # policer
     policer = Policer(True, [{"source": 5}], depth=2, rate=1)
