@@ -1,0 +1,326 @@
+Release notes
+=============
+
+yreka-sfr is released as layouts of one RTL, pinout and outline. The 100 MHz part is handed off
+as release 1.2's ECO layout, and the 111 MHz grade has a layout of its own since release 1.3.
+Every run named below has its record in the table of runs (``runs/runs.rst``).
+
+=======  ============================================  ========================  ========================
+release  change                                        layout                    signed off in
+=======  ============================================  ========================  ========================
+1.3      the 111 MHz grade, a layout of its own from   ``build/grade_111mhz``    S11 (``1db31dd``)
+         release 1.2's RTL
+1.2      scan enable qualified by test mode, an ECO    ``build/scan_gate``       S9 (``6f5c399``), S10,
+         on release 1.1's routed database                                        S11
+1.1      every project check passing                   ``build/final``           S8 (``ee2256d``), S9 to
+                                                                                 S11
+1.0      first layout to pass the release bars         no longer kept            S7 (``e03ccd1``)
+=======  ============================================  ========================  ========================
+
+Release 1.3: the 111 MHz grade
+------------------------------
+
+Release 1.3 adds the 111 MHz grade (core clock 9 ns, port clock 55.6 MHz) as a layout of its
+own, built from release 1.2's RTL in ``build/grade_111mhz`` with its files in
+``flow/grade_111mhz``. The yreka-sfr plan derives its period and budgets (section Release 1.3).
+Its GDS is ``build/grade_111mhz/final/yreka_sfr.gds``, and its views are in
+``build/views_111mhz``. The 100 MHz part is unchanged. Its hand-off is still release 1.2's ECO
+layout, and ``make`` rebuilds release 1.1's and the ECO's DEF byte for byte.
+
+.. image:: images/yreka_sfr_111mhz.png
+   :width: 400
+   :alt: 111 MHz grade: the same pad ring, outline and macro places, its own cells and tree
+
+The picture is the grade's routed layout of run S11, reduced from the layout's own image.
+
+Run S11
+~~~~~~~
+
+We ran the whole sign-off with ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean
+checkout of commit ``1db31dd`` with an empty home folder. It signed off release 1.1's layout,
+then made the ECO and signed off its layout, then built the grade's layout and signed it off with
+``signoff/yreka_sfr_111mhz.toml``. The project's own checks followed each sign-off on the same
+layout. Short excerpts are in ``runs/s11_signoff.txt`` and the figures in ``runs/signoff.csv``.
+
+- The verdict is SIGNOFF PASS with the release bars for all three configurations, with 30, 32
+  and 31 checks passed.
+- Every project check passes on all three layouts.
+- The two 100 MHz layouts' DEF files are S9's byte for byte, and the grade's is that of its
+  layout L9.
+- ``signoff/pending`` is empty.
+
+Figures of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===================  ==============================  ==========
+target (grade's limits)            limit                measured (grade's layout)       run
+=================================  ===================  ==============================  ==========
+setup, slow corner, every mode     WNS >= 0 at 9 ns     +0.156 ns (slack, 60 of 60)     S11
+hold, slow and fast corners        >= 0                 +0.038 ns                       S11
+port budgets at 18 ns, clock-pin   as locked            met (clocks 21 of 21,           S11
+slew, port register skew                                electrical 28 of 28)
+link input D pins, func setup and  >= 0                 +0.177 ns setup (slow),         S11
+scan hold                                               +0.038 ns scan hold (fast)
+core clock insertion from the pad  at most 3.5 ns       2.726 ns                        S11 checks
+core clock skew, register and      at most 0.6 ns       0.491 ns at most over modes     S11 checks
+macro clock pins
+macro clock-pin slew, slow corner  at most 0.2 ns       0.134 ns                        S11 checks
+leaf nets round a macro pair       none                 none                            S11 checks
+clock nets above the leaf          2x minimum width     met, tapers at most 3.62 um     S11 checks
+synthesized cells                  about 32,000         36,853 at 9 ns (8,453 Q-only    S11
+                                                        scan flops of 11,396)
+core utilization, core less the    at most 52%          50.1% placed, 51.0% routed      S11 checks
+keep-out
+die area goal                      7,407,107 um2        7,407,107 um2 (release 1.1's    S11
+                                                        outline)
+power, peak workload at 9 ns       (for IR and EM)      125.6 mW typical                S11
+static IR drop at 1.25x peak       2% per rail          VDD 0.41%, VSS 0.41%            S11 checks
+supply EM at 125 C, 15 years       35% of LEF DC limit  VDD 71%, VSS 83% of it, with    S11 checks
+                                   (plan: additions     companion straps east of banks
+                                   above 90%)           1 and 3
+memory BIST on routed netlist      all nine pass        passed, zero delay and timed    S11 checks
+at 9 ns                                                 (SDF, slow, typical, fast)
+scan shift through 16 chains       every chain          passed on the routed netlist    S11 checks
+first byte in to out, idle output  at most 44 cycles    36 cycles                       S11 bench
+cycles per word, peak workload     at most 8.0          8.000                           S11 bench
+coverage, lines and branches       at least 90%         98.1%, 96.7%                    S11
+mutants caught (release: main      26 of 30, 14 of 20   28 of 30, 20 of 20, the same    S11
+bench alone)                       in control logic     two survivors as at 100 MHz
+DRC (kit deck, no waiver)          no marker            0                               S11
+LVS                                clean                clean, 25 of 25                 S11
+=================================  ===================  ==============================  ==========
+
+Closed for the grade
+~~~~~~~~~~~~~~~~~~~~
+
+- A layout of its own through the whole flow from release 1.2's RTL. Synthesis runs at 9 ns, and
+  the layout keeps release 1.1's pad ring, outline and macro places. It is signed off at the
+  grade's locked limits with the release bars (S11), and every project check on it passes.
+- Supply EM under 90% of its budget. The grid is release 1.1's with companion TopMetal1 straps
+  over the logic column east of banks 1 and 3 (``strap_companions`` in the grade's settings).
+  They took the worst VDD rail piece from 98% to 71%, and VSS reads 83%.
+- The timed memory BIST at the slow corner. Its one report in S10 was an SCD setup check that the
+  kit's Liberty applies only with SCE high, on a flop whose scan enable the bench holds low. Such
+  checks now leave the SDF, and the simulation asserts the enable low.
+- The kit's extra DRC rules on the grade's GDS, in run D2 (a sign-off drc run without the release
+  bars on L9, whose DEF S11 rebuilt). They found no marker outside the kit's pad cells, as on the
+  hand-off GDS.
+- Read capture. The tree drives every macro clock pin with at most 0.2 ns of slew at the slow
+  corner, and capture flops further than 45 um from their DOUT pin are moved beside it.
+- No leaf net reaches round a macro pair. The tree builder's clusters span at most 150 um, and a
+  leaf that still does is parted by side once the tree is built.
+- The Q-only scan flop sg13g2_sdfrbpq_1 wherever Q_N drives nothing, through LVS and the gate
+  simulations of the synthesized and routed netlists.
+- The grade's views (``make views``, ``build/views_111mhz``): GDS, abstract LEF, netlists, the
+  SDC of each mode at 9 ns, and Liberty and SPEF at three corners.
+
+Open for the grade
+~~~~~~~~~~~~~~~~~~
+
+- The bank capture flops are clocked behind their bank's clock gate in the RTL, so they cannot
+  share a leaf net with the macro's ungated clock pin as the plan asks. The skew over register and
+  macro pins bounds the macro's lead instead. Clocking the capture registers without the gate, or
+  the macro behind it, is an RTL change, which this release excludes.
+- The worst setup path is scan mode's reset, from rst_n_i through the reset synchronizer's scan
+  bypass to the flops' resets, at +0.156 ns against its 9 ns bound. Timing repair strung 62
+  buffers on it, which a buffer tree in a later layout would replace.
+- The link inputs follow at +0.177 ns (func, slow corner), and scan hold on the same D pins has
+  +0.038 ns at the fast corner. The scan delay cells on those pins sit near the pad and drive the
+  wire to the boundary register, which a later layout could shorten.
+- The open items of the 100 MHz part apply as well: the table-read proof on the scanned netlist,
+  and the timed BIST's reset windows and A_CLK stand-in.
+
+Closed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit's extra DRC rules on the hand-off GDS (run D1).
+- The scan stage of a new layout now takes the core's scan enable from the qualifying gate where
+  the netlist has it, and the grade's layout is built so.
+- The typical corner in the timed memory BIST (S11).
+
+Release 1.2: scan enable qualified by test mode
+-----------------------------------------------
+
+Release 1.2 is the hand-off of the 100 MHz part. It is release 1.1's routed layout with one AND
+gate that qualifies the scan_en pad by the test_mode pad, made as an ECO (``eco/``). The yreka-sfr
+plan gives the reason and the procedure (section Release 1.2). The hand-off GDS is
+``build/scan_gate/final/yreka_sfr.gds``, and ``make views`` writes its views to ``build/views``.
+
+Figures of the 100 MHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===================  ==============================  ==========
+target (specification)             limit                measured (ECO layout)           run
+=================================  ===================  ==============================  ==========
+setup, slow corner, every mode     WNS >= 0 at 10 ns    +0.67 ns (slack, 60 of 60)      S11
+hold, slow and fast corners        >= 0                 +0.017 ns                       S11
+port budgets, clock-pin slew,      as locked            met (clocks 21 of 21,           S11
+port register skew                                      electrical 28 of 28)
+core clock insertion from the pad  at most 3.5 ns       2.560 ns                        S11 checks
+core clock skew                    at most 0.6 ns       0.404 ns                        S11 checks
+clock nets above the leaf          2x minimum width     met, tapers into pins at most   S11 checks
+                                                        3.62 um (one row allowed)
+scan lockup latches                at each change of    28, every change covered        S11 checks
+                                   clock branch
+logic cells                        about 32,000         33,842 (TOKEN_BUCKETS 2) and    S11
+                                                        the gate, as release 1.1
+core utilization, core less the    at most 52%          51.1% placed, 51.9% routed      S11 checks
+keep-out
+die, core (um)                     larger of ring and   2721.6 die, 1995.84 core        floorplan
+                                   52% core
+die area goal                      7,407,107 um2        7,407,107 um2                   S11
+routing layers                     signals Metal1 to    met, pad connections on         S11, S11
+                                   Metal5, clock trunk  TopMetal2, locked top layer     checks
+                                   TopMetal1            TopMetal2
+power at the peak workload         (for IR and EM)      113.5 mW typical (72.0 in the   S11
+                                                        pads), window of the workload
+static IR drop at 1.25x peak       2% per rail          VDD 0.37%, VSS 0.32%            S11 checks
+supply EM at 125 C, 15 years       35% of LEF DC limit  at most 84% of it (VSS Metal1)  S11 checks
+antenna                            no net over limit    0 nets                          S11
+memory BIST on routed netlist      all nine pass        passed, zero delay and timed    S11 checks
+                                                        (SDF, slow, typical, fast)
+scan shift through 16 chains       every chain          passed on the routed netlist    S11 checks
+first byte in to out, idle output  at most 44 cycles    36 cycles                       S11 bench
+cycles per word, peak workload     at most 8.0          8.000                           S11 bench
+coverage, lines and branches       at least 90%         98.1%, 96.7%                    S11
+mutants caught (release: main      26 of 30, 14 of 20   28 of 30, 20 of 20, the two     S11
+bench alone)                       in control logic     survivors proved unobservable
+DRC (kit deck, no waiver)          no marker            0 (591 rules and density)       S11
+LVS                                clean                clean, 25 of 25                 S11
+=================================  ===================  ==============================  ==========
+
+The release 1.1 layout, signed off in the same run, reads the same figures. The ECO added one
+cell, moved none and rerouted three nets. Sign-off's frozen check shows this against the release
+1.1 database, with ports, pins, pin order, outline, clock tree and placement unchanged. The
+project's layout check holds every signal wire to Metal1 to Metal5 and every clock wire to
+TopMetal1 at most. The bond pad connections on TopMetal2 are within the locked routing limit.
+
+Closed for the 100 MHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL of every unit at full size, frozen with its outline. The two rules that the protocol models
+  found were built after freeze for that reason. Bench, coverage and mutants pass with the main
+  bench alone. Both surviving mutants are answered by proofs. An inverted bit of a free-running
+  policer prescaler is equal to the design at every output from reset (``make prescale-proof``).
+  With the table macro's BIST read enable stuck at 1, both registers that read the macro load the
+  same word in functional use (``make table-read-proof``). The gate simulations pass and the
+  routed netlist is proved equal to the RTL.
+- The scan-enable qualifier, as an ECO on the routed release 1.1 database (``eco/``). The bench
+  case ``scan_pulse`` fails on release 1.1 and passes with the gate, which sign-off shows on every
+  ECO run by planting release 1.1's chip top as a fault. The ECO's netlist is proved equal to the
+  resynthesized patched RTL with test_mode_i low and scan_en_i free. A structural query on the
+  patched chip top (``make scan-enable-query``) shows that the core's scan enable is the AND of the
+  two pad outputs, which the table-read proof's held scan enable rests on.
+- Protocol models of the link and the queue pipeline, with their counterexamples and bench cases.
+- The layout from synthesis to a merged GDS with seal ring, fill and decap cells, and the whole
+  sign-off in every mode at every corner with the release bars, for release 1.1 and for the ECO.
+  Every clock net above the leaves keeps its double-width rule up to one cell row from its pins,
+  and clock gates stand clear of the supply straps' via stacks for that.
+- Power, IR and supply EM at the peak workload's measuring window, with a picture of each rail's
+  drop (``doc/images/ir_VDD.png`` and ``doc/images/ir_VSS.png``, from ``make ir-maps``).
+- Memory BIST of the routed netlist, zero-delay and with SDF at the slow, typical and fast
+  corners. The kit's Liberty applies the scan flops' SCD setup checks only with SCE high, so those
+  checks leave the SDF for the flops whose SCE the bench's scan enable holds low, and the
+  simulation fails if that enable leaves 0.
+- Hand-off views from ``make views``, of the ECO layout: GDS, abstract LEF, netlist with and
+  without physical cells, the SDC of each mode, and Liberty and SPEF for the slow, typical and
+  fast corners, each corner written in a session of its own.
+
+Open for the 100 MHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The worst hold slack is +0.017 ns at the fast corner, the same one-gate path in every mode, in
+  port 0's receive unit (``assembly[20]`` to ``out_word[20]``). The flow's extraction reads it
+  about 0.03 ns better than sign-off's, so a later ECO there should be judged on sign-off's
+  parasitics.
+- The table macro proof covers functional use, where scan enable is now held low by the gate. On
+  the scanned netlist a tester could stop BIST and shift out the capture register, and there the
+  mutant could be seen. That is not a documented use.
+- The timed BIST simulation counts timing-check violations inside the reset windows apart (all
+  setup checks at reset assertion and release). It has no Liberty arc for reads through
+  A_BIST_CLK, for which the A_CLK read delay stands in.
+- The kit's extra DRC rules are not part of a release sign-off, which leaves them out above
+  10,000 cells. They ran to the end on the hand-off GDS in run D1, a sign-off drc run without the
+  release bars: 863 rules with density, the 179-rule front-end table among them (56 minutes on
+  one core), and no marker outside the kit's cells. They are not repeated in every release run.
+
+Release 1.1
+-----------
+
+Release 1.1 was the first release with every project check passing, signed off in run S8 (commit
+``ee2256d``) with the release bars: 30 checks passed and 4 had nothing to judge. Its layout
+rebuilds byte for byte and was signed off again in S9, S10 and S11. The changes from release 1.0:
+
+- Clock gates near a TopMetal1 strap are moved out of the strap's column before global routing,
+  which cleared the two long clock-pin tapers of release 1.0.
+- The routed hold repair aims at 0.05 ns, since the flow's extraction reads hold about 0.03 ns
+  better than sign-off's.
+- The mutant with the table macro's BIST read enable stuck at 1 is answered by the table-read
+  proof.
+
+=============================  ==================  ==================
+item                           1.0 (S7)            1.1 (S8)
+=============================  ==================  ==================
+setup / hold slack             +0.53 / +0.0001 ns  +0.666 / +0.017 ns
+pin tapers over one row        2 (7.98 um)         0 (longest 3.62 um)
+core clock insertion / skew    2.577 / 0.425 ns    2.560 / 0.404 ns
+surviving mutants proved       1 of 2              2 of 2
+=============================  ==================  ==================
+
+Release 1.0
+-----------
+
+Release 1.0 was the first layout to pass the whole sign-off with the release bars, in run S7
+(commit ``e03ccd1``) on a clean checkout, with 30 checks passed and 4 not applicable. Every project check
+passed but the clock wire tapers, where two clock gate outputs left their double-width rule for
+5.5 and 8.0 um. Not checked in S7: the kit's extra DRC rules and the typical corner in the timed
+BIST simulation.
+
+Building and checking
+---------------------
+
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench
+of the ECO's patched copy (``scan_pulse`` included), the flow through detailed placement, the
+early sign-off on the placed layout, the layout check (``flow/check_layout.tcl``) and the
+equivalence proof of the placed netlist against the RTL (``make equivalence``). It then does the
+same for the 111 MHz grade (``make grade-ci``): its flow through detailed placement, its early
+sign-off, the patched layout check and the proof of its placed netlist against the patched RTL.
+
+=================================  ===============================================================
+target                             builds or runs
+=================================  ===============================================================
+``make place``                     synthesis through detailed placement
+``make model``                     the protocol models, outside CI
+``make signoff``                   every level to GDS, the ECO and the grade, the three sign-offs
+                                   and the project's checks of each layout, outside CI.
+                                   ``SIGNOFF_FLAGS`` passes options such as ``--release``, and a
+                                   run of its own with ``--record`` renews ``runs/signoff.csv``.
+``make signoff-base``,             each part alone, the first two in that order
+``make signoff-scan-gate``,
+``make signoff-grade``
+``make scan-gate-layout``          the ECO
+``make grade-layout``              the grade
+``make views``                     the views of both grades
+``make grade-picture``             the grade's layout picture
+``make checks``                    the project's checks alone
+``make ir-maps``                   the drop pictures from the last sign-off
+``make scan-gate-picture``         ``doc/images/scan_gate.png``
+``make prescale-proof``,           the mutant proofs and the scan-enable query
+``make table-read-proof``,
+``make scan-enable-query``
+=================================  ===============================================================
+
+The repository holds these folders:
+
+- ``rtl/``: the RTL, one module per file. ``yreka_sfr.v`` is the chip top with its pads.
+- ``tb/``: the self-checking testbench. ``tests/cases/`` holds its own inputs and
+  ``tests/faults/`` the sign-off's planted faults.
+- ``model/``: the protocol models and the packet-level reference model.
+- ``flow/``: layout scripts by stage, settings and constraints (``flow/constraints/``), and the
+  111 MHz grade's settings, clock procedures and constraints (``flow/grade_111mhz/``).
+- ``tools/``: everything that names the team's tools, with versions.
+- ``eco/``: the release 1.2 ECO, its patches of the RTL, bench and layout check, and its script.
+- ``signoff/``: the sign-off configurations, the locked limits and the open items.
+- ``doc/``: the specification (``plan.rst``), interface, design review, integration notes and
+  these release notes.
+- ``runs/``: the table of runs and the records of runs that decided something.
