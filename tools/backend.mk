@@ -9,7 +9,7 @@ VIEW_CORNERS := slow typ fast
 GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
 	$(KIT_FLOW)/gds/bondpad_70x70.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
-.PHONY: cts route final views
+.PHONY: cts route final
 
 # BACK-END STAGES
 # As the layout stages, with the corners' Liberty and the kit's folders in the environment. A stage
@@ -67,15 +67,14 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb $(BUILD)/final/sealring.gds
 	echo "gds $$(( ($$(date +%s%N) - start) / 1000000 )) ms" | tee $(BUILD)/final/runtime_gds.txt
 
 # HAND-OFF VIEWS
-# The hand-off is the layout with the scan-enable qualifier, made by the ECO on the release 1.1 layout.
-# Each corner's Liberty is written in a session of its own, because with several corners loaded the
-# fast view takes the slow clock-to-output. The typical view reads the nominal extraction.
+# The views of one layout, VIEW_SOURCE, into VIEWS. Each corner's Liberty is written in a session of
+# its own, because with several corners loaded the fast view takes the slow clock-to-output. The
+# typical view reads the nominal extraction.
 VIEWS ?= $(BUILD)/views
-VIEW_SOURCE ?= $(BUILD)/scan_gate/final
-# Views of other grades, each in a folder of its own
-VIEW_GRADES ?= grade-views
+VIEW_SOURCE ?= $(BUILD)/quarantine_status/final
 VIEW_MODES := func scan bist
-views: $(VIEW_GRADES) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
+.PHONY: view-files
+view-files: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
 	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(c).lib $(VIEWS)/$(TOP)_$(c).spef) \
 	$(foreach m,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(m).sdc) $(VIEWS)/$(TOP).gds
 

@@ -56,7 +56,7 @@ grade-ci: $(GRADE_DESIGN) $(SCAN_GATE_SRC)/design.json
 # VIEWS
 # The grade's hand-off views, in a folder of their own beside the 100 MHz part's
 grade-views: grade-layout
-	@$(MAKE) views VIEW_GRADES= VIEWS=$(GRADE_VIEWS) VIEW_SOURCE=$(GRADE)/final CONSTRAINT_DIR=$(GRADE_DIR)/constraints
+	@$(MAKE) view-files VIEWS=$(GRADE_VIEWS) VIEW_SOURCE=$(GRADE)/final CONSTRAINT_DIR=$(GRADE_DIR)/constraints
 
 # SIGN-OFF
 # The grade's sign-off and the project's checks of its layout, at the grade's period, with the
