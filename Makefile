@@ -2,8 +2,8 @@ BUILD ?= build
 CONFIG := signoff/yreka_sfr.toml
 SHELL := /bin/bash
 
-.PHONY: all ci bench early layout-check model signoff signoff-base signoff-scan-gate views picture ir-maps prescale-proof \
-	table-read-proof scan-enable-query scan-gate-picture clean
+.PHONY: all ci bench early layout-check model signoff signoff-release-1.2 signoff-base signoff-scan-gate views \
+	views-release-1.2 def-compare picture ir-maps prescale-proof table-read-proof scan-enable-query scan-gate-picture clean
 
 all: place
 
@@ -17,7 +17,7 @@ include tools/spares.mk
 include tools/quarantine.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench scan-gate-bench place early layout-check equivalence grade-ci
+ci: bench scan-gate-bench quarantine-bench place early layout-check equivalence grade-ci spares-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -52,17 +52,25 @@ model:
 	$(MAKE) -C model
 
 # FULL SIGN-OFF, OUTSIDE CI
-# The release 1.1 layout is signed off first, since the ECO reads its sign-off parasitics, then the
-# layout with the scan-enable qualifier and last the 111 MHz grade, each with its own folder. The sign-off command runs
-# ahead of the project's checks of each layout, since the supply and IR checks read its current files
-# and figures. All of them always run, and the target fails if any did.
+# Release 1.4: the layout with spare cells is signed off first, since the change reads its sign-off
+# parasitics, then the change and last the 111 MHz grade, each with its own folder. The sign-off
+# command runs ahead of the project's checks of each layout, since the supply and IR checks read its
+# current files and figures. All of them always run, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which CI cannot do.
 SIGNOFF_FLAGS ?=
-signoff:
+signoff: views
+	status=0; \
+	$(MAKE) signoff-spares || status=1; \
+	$(MAKE) signoff-quarantine || status=1; \
+	$(MAKE) signoff-grade || status=1; \
+	$(MAKE) def-compare || status=1; \
+	exit $$status
+
+# Release 1.1 and its ECO (release 1.2), the earlier 100 MHz hand-off, in the same way
+signoff-release-1.2:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-scan-gate || status=1; \
-	$(MAKE) signoff-grade || status=1; \
 	exit $$status
 
 signoff-base: final
@@ -71,13 +79,31 @@ signoff-base: final
 	$(MAKE) -k checks prescale-proof table-read-proof || status=1; \
 	exit $$status
 
-signoff-scan-gate: scan-gate-layout views
+signoff-scan-gate: scan-gate-layout views-release-1.2
 	status=0; \
 	signoff run $(SCAN_GATE_CONFIG) $(SIGNOFF_FLAGS) --out $(SCAN_GATE_OUT) || status=1; \
 	$(MAKE) -k checks scan-enable-query CHECK_STAGE=scan_gate/final SIGNOFF_OUT=$(SCAN_GATE_OUT) \
 	  CHECKS_OUT=$(SCAN_GATE)/checks RESET_RTL="$(SCAN_GATE_RTL)" LAYOUT_CHECK=$(SCAN_GATE_SRC)/flow/check_layout.tcl \
 	  || status=1; \
 	exit $$status
+
+# EARLIER LAYOUTS, BYTE FOR BYTE
+# Release 1.1's DEF, and the ECO's from release 1.1's sign-off parasitics, against the digests of
+# run S11 (runs/s11_def.sha256)
+def-compare: final
+	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/yreka_sfr
+	$(MAKE) $(SCAN_GATE)/final/$(TOP).odb
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/s11_def.sha256
+
+# HAND-OFF VIEWS
+# The 100 MHz part's from the change's layout, and the grade's
+views: grade-views
+	@$(MAKE) view-files VIEWS=$(BUILD)/views VIEW_SOURCE=$(QSTATUS)/final CONSTRAINT_DIR=$(SPARES_DIR)/constraints \
+	  GRADE_SETTINGS=$(SPARES_DIR)/settings.tcl
+
+# Release 1.2's, the earlier 100 MHz hand-off
+views-release-1.2:
+	@$(MAKE) view-files VIEWS=$(BUILD)/views_release_1.2 VIEW_SOURCE=$(SCAN_GATE)/final
 
 # MUTANT PROOFS
 # Two mutants survive the bench. An inverted bit of a port policer's free-running prescaler is proved

@@ -904,8 +904,9 @@ build folder of its own (``build/grade_111mhz``). Its files stand in
 - ``constraints/func.sdc``, ``scan.sdc`` and ``bist.sdc`` read ``grade.sdc``
   and then the 100 MHz mode constraints of ``flow/constraints``, which take
   their figures from it. Func and bist then read ``shift_paths.sdc``.
-- ``constraints/shift_paths.sdc`` sets a false path from the lockup latches in
-  func and bist. A lockup latch's Q drives only SCD pins, and the next flop
+- ``shift_paths.sdc`` (in ``flow/constraints`` since release 1.4, where the
+  layout with spare cells reads it too) bounds the paths from the lockup
+  latches to one core period in func and bist, with no hold check. A lockup latch's Q drives only SCD pins, and the next flop
   takes SCD only while scan enable is high, which test_mode_i low prevents at
   the qualifying gate. Scan mode times these paths at 40 ns, and the
   scan-enable query and the layout check cover the gate. The timed BIST
@@ -957,3 +958,85 @@ the core tree, so a delay cell before the SPI clock mux's test input keeps the
 SPI registers and their lockup latches within the core's spread in scan mode.
 Two free sites beside each clock gate, against one in the 100 MHz part, leave a
 tree buffer's double-width output room to reach its pin.
+
+
+Release 1.4: spare cells and a metal-only change
+------------------------------------------------
+
+Release 1.4 is a new layout of the 100 MHz part with spare cells under its
+metal, and a first metal-only change on it. Release 1.1, the release 1.2 ECO
+and the 111 MHz grade stay as they were released and still rebuild byte for
+byte. The change's layout becomes the 100 MHz hand-off once both are signed off.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A late change must find its gates within a short wire of the logic it
+touches, and must not need new base layers. We place one cluster of spare
+cells at each point of a 250 um grid over the core. A point whose cluster
+would meet a macro's 20 um halo, the keep-out or a port region moves to the
+nearest free place within 80 um, and a point with none is dropped. Of the 64
+points of the 1,995.84 um core, 51 keep a cluster and 12 of those moved.
+
+=====================  =====  ============  =====================================
+cell                   count  area, um2     use
+=====================  =====  ============  =====================================
+sg13g2_nand2_1         4      29.0          any two-input term
+sg13g2_nor2_1          4      29.0          any two-input term
+sg13g2_nand3_1         2      18.1          wide decodes
+sg13g2_nor3_1          2      18.1          wide decodes
+sg13g2_inv_1           2      10.9          polarity
+sg13g2_buf_4           2      29.0          a long new wire
+sg13g2_and2_1, or2_1   1 + 1  18.1          the last stage of a term
+sg13g2_xor2_1          1      14.5          a compare or parity bit
+sg13g2_mux2_1          1      18.1          a select
+sg13g2_a21oi_1,        1 + 1  18.1          and-or terms
+o21ai_1
+sg13g2_sdfrbp_1        2      137.9         a new register
+sg13g2_antennanp       4      21.8          antenna repair of a new branch
+sg13g2_tielo           7      50.8          gate inputs and flop D, 8 loads each
+sg13g2_tiehi           1      7.3           the flops' RESET_B
+=====================  =====  ============  =====================================
+
+A cluster holds 36 cells in four rows of at most 28.8 um (15.12 um high), 421
+um2 in all. The 51 clusters add 1,836 cells and 21,468 um2, 0.55 points of the
+3.89 mm2 of core outside the keep-out. The Q-only scan flop, which the layout
+takes over from the 111 MHz grade, gives back more than that: 8,239 flops
+are 5.4 um2 smaller each, about 1.1 points. No row point outside the macros and
+the keep-out lies further than about 180 um from a cluster's centre.
+
+- The cells are placed as fixed cells named spare_COLUMN_ROW_* after global
+  placement, ahead of the scan stitch and the clock tree.
+- Every gate input and each flop's D pin is tied low, at most eight pins to a
+  tie cell of the cluster, because the kit's fanout limit of 8 holds on every
+  net. The flops' RESET_B pins share one tie-high cell.
+- The gates, diodes, tie cells and tie nets are don't-touch, so that the tie
+  repair after placement leaves them alone. A change releases exactly the cells
+  and nets that it rewires.
+- The spare flops are ordinary scan flops. The stitch puts them on the chains
+  (the 16 chains hold 718 or 719 flops), their SCE takes the qualified scan
+  enable, and they hang on the nearest clk_core leaf. A change that puts one
+  into service therefore adds no clock sink and keeps full scan. They are not
+  don't-touch, because the tree builder stops on a don't-touch sink.
+
+Reset and scan-enable trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grade, rst_n_i's scan bypass reached its registers through 62
+buffers in a chain, which timing repair had strung onto the fanout tree
+of placement, and it was that layout's worst setup path. The layout with
+spare cells builds its own trees, in the same stage as the clusters. The
+buffers that placement's repair put on the scan enable and on each reset
+with more than eight loads are removed, and each such net gets a tree that
+splits its sinks into groups by their place, eight at most to a buffer, so
+that every sink lies the same number of buffers below the root:
+
+- A buf_16 beside the driving gate, then buf_16, buf_8 and buf_4 levels, and
+  buf_2 leaves that drive at most eight pins each.
+- Scan enable (12,207 SCE pins) and the core reset (11,270 RESET_B pins) take
+  five levels, the port reset (72) three and the SPI reset (26) two.
+- The tree's buffers and nets are don't-touch. Timing repair cannot then
+  rebuffer them, and the hold delay that scan mode asks for at the SCE and
+  RESET_B pins (their inputs switch with no more than the tester's skew
+  against a clock 2.5 ns deep) goes ahead of the root.
+

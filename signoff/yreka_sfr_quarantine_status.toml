@@ -18,8 +18,10 @@ start = "build/spares/final/yreka_sfr.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 
-# No cell added, removed, moved or resized. The nets rerouted are the tie nets that the change splits,
-# the net at the register's D pin and the functional nets that new branches join.
+# No cell added, removed, moved or resized. The change routes 30 nets: 13 functional nets gain a
+# branch each (the four quarantine flags, decode, access_write and the seven address bits), six tie
+# nets of the cluster lose the pins that it uses, the register's old D net ends at the OR gate, and
+# ten nets between the gates are new.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -34,7 +36,7 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 30
 
 # FAULTS
 # The register unit of release 1.2 in the patched copy: the quarantine_status run must fail on it
