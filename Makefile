@@ -53,15 +53,17 @@ model:
 
 # FULL SIGN-OFF, OUTSIDE CI
 # Release 1.4: the layout with spare cells is signed off first, since the change reads its sign-off
-# parasitics, then the change and last the 111 MHz grade, each with its own folder. The sign-off
+# parasitics, then the change, whose layout gives the 100 MHz views, and last the 111 MHz grade, each
+# with its own folder. The sign-off
 # command runs ahead of the project's checks of each layout, since the supply and IR checks read its
 # current files and figures. All of them always run, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which CI cannot do.
 SIGNOFF_FLAGS ?=
-signoff: views
+signoff:
 	status=0; \
 	$(MAKE) signoff-spares || status=1; \
 	$(MAKE) signoff-quarantine || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) signoff-grade || status=1; \
 	$(MAKE) def-compare || status=1; \
 	exit $$status

@@ -426,10 +426,14 @@ proc scratch_route { renew joins routed_names joined_names old_shapes options } 
     -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $option(-layers) -] end]
   set scratch_markers [detailed_route_num_drvs]
   puts "branch route: $held nets held, [llength $routed_names] routed, $scratch_markers markers"
+  if { $scratch_markers } { error "the router left $scratch_markers markers with seed $option(-seed)" }
 
   set ops [dict create]
   foreach name $routed_names {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    # A tie net whose every load went to the change keeps its cell and no wire
+    if { $wire eq "NULL" && [$net getITermCount] + [$net getBTermCount] < 2 } { continue }
     if { $wire eq "NULL" } { error "branch_route: the router left $name without wire" }
     set steps [wire_ops $wire]
     if { $name in $joined_names } {

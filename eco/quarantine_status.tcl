@@ -19,7 +19,10 @@ proc find_net { name } {
 
 # TERM
 # reg_rdata[11] loads decode AND NOT access_write AND (access_addr = 0x01) AND any flag, ORed into its
-# present D input, which at the STATUS address reads 0. Every literal is a register's own net.
+# present D input, which at the STATUS address reads 0. A table read's answer loads the register
+# too, and takes precedence in the RTL. No reachable state has both, since a request is decoded only
+# while no table access waits, but sign-off's equivalence compares next states from every state, so
+# the term also holds NOT (table_wait AND table_done). Every literal is a register's own net.
 set register u_core.u_regs
 set flags [lmap port {0 1 2 3} { string cat u_core.u_rx$port.u_quarantine.any }]
 set address [lmap bit {0 1 2 3 4 5 6} { string cat $register.access_addr\[$bit\] }]
@@ -31,7 +34,9 @@ set d_pin [$flop findITerm D]
 puts "target register [$flop getName], D on [[$d_pin getNet] getName]"
 
 # The gates, by kind and cluster position, their inputs in pin order, and their output nets. A name
-# in angle brackets is a net made here.
+# in angle brackets is a net made here. In the nearest cluster (spare_0_4) the base routed a Metal2
+# wire of _17225_ over nand2_1's output pin, and every seed left one spacing marker there, so the
+# table term takes nand2_3.
 set gates {
   nor2_0  {A B}   {flag0 flag1}               <quarantine_status_flags_01>
   nor2_1  {A B}   {flag2 flag3}               <quarantine_status_flags_23>
@@ -41,10 +46,13 @@ set gates {
   inv_0   {A}     {write}                     <quarantine_status_read>
   nand3_0 {A B C} {decode address0 <quarantine_status_high_zero>} <quarantine_status_select_n>
   nand3_1 {A B C} {<quarantine_status_middle_zero> <quarantine_status_read> <quarantine_status_any>} <quarantine_status_flag_n>
-  nor2_2  {A B}   {<quarantine_status_select_n> <quarantine_status_flag_n>} <quarantine_status_term>
+  nor2_2  {A B}   {<quarantine_status_select_n> <quarantine_status_flag_n>} <quarantine_status_read_any>
+  nand2_3 {A B}   {table_wait table_done}     <quarantine_status_table_idle>
+  and2_0  {A B}   {<quarantine_status_read_any> <quarantine_status_table_idle>} <quarantine_status_term>
   or2_0   {A B}   {old_d <quarantine_status_term>} <quarantine_status_d>
 }
-set literals [dict create decode $decode write $write old_d [[$d_pin getNet] getName]]
+set literals [dict create decode $decode write $write old_d [[$d_pin getNet] getName] \
+  table_wait $register.table_wait table_done u_core.u_route.table_done]
 foreach port {0 1 2 3} { dict set literals flag$port [lindex $flags $port] }
 foreach bit {0 1 2 3 4 5 6} { dict set literals address$bit [lindex $address $bit] }
 
@@ -133,7 +141,16 @@ if { !$change_made } {
   set base_prints [dict merge $base_prints [routed_prints $block $routed]]
   set before_shapes [dict create]
   foreach name $joined { dict set before_shapes $name [shape_names [wire_shapes [[find_net $name] getWire]]] }
-  set result [route_branches $renew $joins -reports $reports -seed $route_seed]
+  # A route that leaves a marker in the scratch state is taken back whole and tried again with the
+  # router's next seed, up to three times
+  set result ""
+  for { set seed $route_seed } { $result eq "" && $seed < $route_seed + 3 } { incr seed } {
+    if { [catch { route_branches $renew $joins -reports $reports -seed $seed } result] } {
+      puts "branch route with seed $seed: $result"
+      set result ""
+    }
+  }
+  if { $result eq "" } { error "the branches could not be routed without a marker" }
   set diodes {}
   if { [llength [dict get $result antenna_nets]] } {
     set result [protect_branches [dict get $result antenna_nets] $anchors $antenna_diode -reports $reports -seed $route_seed]
@@ -166,7 +183,12 @@ if { !$change_made } {
     puts $record "branch of $name to [dict get $anchors $name]: [layer_lengths $branch]"
   }
   foreach name $renew {
-    puts $record "routed anew $name: [layer_lengths [shape_names [wire_shapes [[find_net $name] getWire]]]]"
+    set wire [[find_net $name] getWire]
+    if { $wire eq "NULL" } {
+      puts $record "routed anew $name: no load left, no wire"
+      continue
+    }
+    puts $record "routed anew $name: [layer_lengths [shape_names [wire_shapes $wire]]]"
   }
   foreach name $routed {
     set file $reports/antenna_[string map {[ _ ] _ . _} $name].rpt

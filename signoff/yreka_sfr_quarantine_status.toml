@@ -18,10 +18,11 @@ start = "build/spares/final/yreka_sfr.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 
-# No cell added, removed, moved or resized. The change routes 30 nets: 13 functional nets gain a
-# branch each (the four quarantine flags, decode, access_write and the seven address bits), six tie
-# nets of the cluster lose the pins that it uses, the register's old D net ends at the OR gate, and
-# ten nets between the gates are new.
+# No cell added, removed, moved or resized. The change routes 34 nets: 15 functional nets gain a
+# branch each (the four quarantine flags, decode, access_write, the seven address bits, table_wait
+# and table_done), six tie nets of the cluster lose the pins that it uses (one of them all of its
+# pins, and with them its wire), the register's old D net ends at the OR gate, and twelve nets
+# between the gates are new.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -36,7 +37,7 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 34
 
 # FAULTS
 # The register unit of release 1.2 in the patched copy: the quarantine_status run must fail on it
