@@ -34,6 +34,7 @@ $(QSTATUS_SRC)/design.json: $(QSTATUS_SRC)/inputs.sha
 	design["bench"]["files"] = [src + "/" + name for name in design["bench"]["files"]]; \
 	design["bench"]["inc"] = [src + "/" + name for name in design["bench"]["inc"]]; \
 	design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[3].split()]; \
+	design["flow"]["sdc"] = ["$(SPARES_DIR)/constraints/func.sdc"]; \
 	json.dump(design, open(sys.argv[2], "w"), indent=2)' $(QSTATUS_SRC) $@.tmp "$(QSTATUS_TESTS)" && mv $@.tmp $@
 
 # SYNTHESIS OF THE PATCHED RTL
