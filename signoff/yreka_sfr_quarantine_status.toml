@@ -77,13 +77,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/spares/constraints/func.sdc"]
 [[mode]]
 name = "scan"
-sdc = ["flow/constraints/scan.sdc"]
+sdc = ["flow/spares/constraints/scan.sdc"]
 [[mode]]
 name = "bist"
-sdc = ["flow/constraints/bist.sdc"]
+sdc = ["flow/spares/constraints/bist.sdc"]
 
 # BENCHES
 # The macros' enable rule around each BIST enable change can only be seen at their pins, which the
