@@ -16,6 +16,23 @@ yreka_sfr,setup_slack_ns,0.665962
 yreka_sfr,synth_cells,35877
 yreka_sfr,timed_endpoints,112041
 yreka_sfr,wire_length_um,3.52021e+06
+yreka_sfr-quarantine_status,bench_cycles_per_word,8
+yreka_sfr-quarantine_status,bench_latency_cycles,36
+yreka_sfr-quarantine_status,bench_window_end_ns,95975
+yreka_sfr-quarantine_status,bench_window_start_ns,55975
+yreka_sfr-quarantine_status,cell_area_um2,1.09934e+06
+yreka_sfr-quarantine_status,core_area_um2,3.98338e+06
+yreka_sfr-quarantine_status,die_area_um2,7.40711e+06
+yreka_sfr-quarantine_status,excepted_endpoints,23212
+yreka_sfr-quarantine_status,exceptions,17
+yreka_sfr-quarantine_status,hold_slack_ns,0.046222
+yreka_sfr-quarantine_status,max_delays_ns,10
+yreka_sfr-quarantine_status,period_ns,10
+yreka_sfr-quarantine_status,power_mw,113.967
+yreka_sfr-quarantine_status,setup_slack_ns,0.822261
+yreka_sfr-quarantine_status,synth_cells,35828
+yreka_sfr-quarantine_status,timed_endpoints,119151
+yreka_sfr-quarantine_status,wire_length_um,3.58736e+06
 yreka_sfr-scan_gate,bench_cycles_per_word,8
 yreka_sfr-scan_gate,bench_latency_cycles,36
 yreka_sfr-scan_gate,bench_window_end_ns,95975
@@ -33,6 +50,23 @@ yreka_sfr-scan_gate,setup_slack_ns,0.665962
 yreka_sfr-scan_gate,synth_cells,35922
 yreka_sfr-scan_gate,timed_endpoints,112041
 yreka_sfr-scan_gate,wire_length_um,3.52029e+06
+yreka_sfr-spares,bench_cycles_per_word,8
+yreka_sfr-spares,bench_latency_cycles,36
+yreka_sfr-spares,bench_window_end_ns,95975
+yreka_sfr-spares,bench_window_start_ns,55975
+yreka_sfr-spares,cell_area_um2,1.09934e+06
+yreka_sfr-spares,core_area_um2,3.98338e+06
+yreka_sfr-spares,die_area_um2,7.40711e+06
+yreka_sfr-spares,excepted_endpoints,23212
+yreka_sfr-spares,exceptions,17
+yreka_sfr-spares,hold_slack_ns,0.046222
+yreka_sfr-spares,max_delays_ns,10
+yreka_sfr-spares,period_ns,10
+yreka_sfr-spares,power_mw,113.966
+yreka_sfr-spares,setup_slack_ns,0.822261
+yreka_sfr-spares,synth_cells,35922
+yreka_sfr-spares,timed_endpoints,119151
+yreka_sfr-spares,wire_length_um,3.58568e+06
 yreka_sfr_111mhz,bench_cycles_per_word,8
 yreka_sfr_111mhz,bench_latency_cycles,36
 yreka_sfr_111mhz,bench_window_end_ns,90895.5
