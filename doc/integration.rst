@@ -542,7 +542,10 @@ Hand-off views
 --------------
 
 The Makefile builds these views of ``yreka_sfr`` (target ``views``) from the
-ECO layout of release 1.2 (``build/scan_gate/final``):
+hand-off layout of release 1.4, the STATUS[11] change on the layout with spare
+cells (``build/quarantine_status/final``), into ``build/views``. The views of
+the earlier hand-off, release 1.2's ECO layout (``build/scan_gate/final``),
+are built by ``make views-release-1.2`` into ``build/views_release_1.2``.
 
 =============  ===================================================================
 view           content
@@ -587,6 +590,42 @@ At this grade the quiet time of 128 core cycles before each RESTART is
 board's round trip must stay below 576 ns. About 540 ns leaves the same margin
 as the 600 ns of the 100 MHz part.
 
+
+Spare cells and later changes
+-----------------------------
+
+From release 1.4 the 100 MHz layout keeps 51 clusters of spare cells on a
+250 um grid (the yreka-sfr plan, section Release 1.4), so that a late logic
+change can be made in Metal1 to Metal4 and Via1 to Via3 alone. Each cluster,
+named ``spare_COLUMN_ROW``, holds four nand2, four nor2, two nand3, two nor3,
+two inv, two buf_4, one each of and2, or2, xor2, mux2, a21oi and o21ai, four
+antenna diodes and two scan flops with reset. Gate inputs are tied low in
+groups of at most eight, and the gates, diodes, tie cells and tie nets are
+don't-touch. The spare flops are on the scan chains and on the clock tree
+already, with D tied low and RESET_B tied high.
+
+A later change follows the STATUS[11] change of release 1.4
+(``eco/quarantine_status.tcl``):
+
+- Write the RTL change and a bench case as patches in ``eco/``, and show the
+  case failing on the base's RTL and routed netlist before the change.
+- Build the term from the registers' own nets, and take its gates from the
+  cluster nearest the register that it feeds. Release don't-touch on exactly
+  the gates used and the tie nets they leave.
+- Route with ``eco/branch_route.tcl``: each new input joins the nearest Metal1
+  to Metal4 piece of its net by a new branch, the split tie nets and the new
+  nets are routed, every other wire is held, and the script stops on any
+  change outside these nets, on a router marker or on a wiring fault. A branch
+  over the antenna limit is joined to a spare diode of the cluster.
+- Sign off with a ``[frozen]`` table against the base's routed DEF (base
+  layers, placement, clock tree, ports, pins, pin order and outline, and the
+  layers from Metal5 and Via4 up), goals of 0 on cells added, removed, moved
+  and resized, and compare the two GDS layer by layer
+  (``eco/mask_compare.py``).
+
+After release 1.4 the clusters nearest the register unit have lost the gates
+that STATUS[11] took (twelve of spare_0_4's 22 gates). A spare
+flop put into service adds no clock sink and keeps full scan.
 
 Open items
 ----------
