@@ -190,9 +190,29 @@ if { !$change_made } {
     }
     puts $record "routed anew $name: [layer_lengths [shape_names [wire_shapes $wire]]]"
   }
+  # Antenna: each routed net's ratio nearest its limit, from the verbose report
   foreach name $routed {
     set file $reports/antenna_[string map {[ _ ] _ . _} $name].rpt
     check_antennas -net $name -verbose -report_file $file
+    set worst {}
+    set pin ""
+    set layer ""
+    set ratio ""
+    set source [open $file]
+    while { [gets $source line] >= 0 } {
+      if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] || [regexp {^\s+Layer:\s+(\S+)} $line -> layer] } { continue }
+      if { [regexp {^\s+(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> ratio] } { continue }
+      if { $ratio ne "" && [regexp {^\s+Required ratio:\s+([0-9.]+) \((?:Gate|Cumulative) area\)} $line -> limit] && $limit > 0 } {
+        if { $worst eq "" || $ratio / $limit > [lindex $worst 0] } { set worst [list [expr { $ratio / $limit }] $ratio $limit $layer $pin] }
+      }
+      set ratio ""
+    }
+    close $source
+    if { $worst eq "" } {
+      puts $record "antenna $name: no gate"
+    } else {
+      puts $record [format "antenna %s: %.0f%% of the limit, %.2f against %.0f on %s at %s" $name [expr { 100 * [lindex $worst 0] }] {*}[lrange $worst 1 end]]
+    }
   }
   close $record
 }
