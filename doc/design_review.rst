@@ -16,7 +16,10 @@ model results those of ``make model`` as recorded in the model notes. The
 rows E1 to E3 are the review of the release 1.2 plan, the scan-enable
 qualifier made as an ECO. The rows G1 to G5 are the review of the release 1.3
 plan, the 111 MHz speed grade, and their results are those of run S11 and of
-the project's checks on the same layout.
+the project's checks on the same layout. The rows M1 to M6 are the review of
+the release 1.4 plan, spare cells and a metal-only change, and their results
+are those of run Q1, the sign-off of the layout with spare cells and of the
+change on a clean checkout, with the project's checks on both layouts.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +346,68 @@ the project's checks on the same layout.
        (result: passed in S11; 8,453 of 11,396 scan flops Q-only, 50.1%
        placed and 51.0% routed, release 1.1's and the ECO's DEF the same as
        S9's byte for byte)
+   * - release 1.4 review M1
+     - With SCD and SCE tied low, about 100 spare flops are on no chain: the
+       layout check fails on chain membership and on scan enable at every SCE
+       pin, and a spare flop put into service could not be loaded or observed.
+     - high
+     - The spare flops are made before the stitch, which puts them on the
+       chains like every other scan flop. SCE takes the qualified scan enable,
+       D is tied low and RESET_B high, and they hang on the clock tree.
+     - layout check, chain lengths and scan shift on the base and the change
+       (result: passed in Q1; 11,498 scan flops on 16 chains of 718 or 719,
+       102 of them spares)
+   * - release 1.4 review M2
+     - A joined quarantine_any net runs 1.2 to 1.6 mm and uses Metal5 and
+       Via4. Rerouting whole nets, as the release 1.2 ECO does, moves those
+       shapes, and a new via onto an old Metal5 run would change Via4 unseen
+       if Via4 were not frozen.
+     - high
+     - Only new branches are routed, from each spare pin to the nearest Metal1
+       to Metal4 piece of its net, on a scratch copy in which every other wire
+       is fixed metal. The new wiring is written back behind each joined net's
+       old wire data, and the script stops on any other change. Via4 is among
+       the frozen layers.
+     - sign-off frozen (base layers and the layers from Metal5 up) and the
+       layer-by-layer comparison of the two GDS (result: passed in Q1; only
+       Metal1 to Metal4, Via1 to Via3 and the fill of Metal2 to Metal4
+       differ)
+   * - release 1.4 review M3
+     - reg_rdata loads 0 on a write, so the term without NOT access_write
+       loads 1 on a write to STATUS with a flag set, and the term has 13 to 14
+       inputs, not six to eight gates.
+     - medium
+     - NOT access_write is in the term, and its gates come from the
+       synthesized netlist's own register nets, twelve gates of one cluster.
+     - sign-off equiv and rtl on the change, and the new bench case
+       (result: passed in Q1)
+   * - release 1.4 review M4
+     - A metal-only change may add no diode, and a long branch on Metal3 into
+       small gate inputs breaks the antenna ratio.
+     - medium
+     - Four spare diodes in each cluster. The branch route checks each routed
+       net and joins a spare diode to any net over the limit.
+     - sign-off antenna on the change (result: passed in Q1; no diode needed,
+       the worst branch 176 against 200 on Metal4 at the rx3 flag's spare pin)
+   * - release 1.4 review M5
+     - The tie repair after placement disconnects every load of a tie net that
+       is not don't-touch, and a don't-touch spare gate refuses it (ODB-0370);
+       the change script meets the same refusal.
+     - medium
+     - Tie cells, tie nets and spare gates are don't-touch, at most eight
+       loads to a tie net. The change releases don't-touch on exactly the
+       twelve gates it uses and the six tie nets they leave.
+     - the base's flow run and sign-off electrical on the base and the change
+       (result: passed in Q1; fanout 8 at most on every net)
+   * - release 1.4, found by sign-off equiv
+     - The first trial of the change failed sign-off's equivalence on
+       reg_rdata[11]: in a state where a decode and a table read's answer
+       meet, the RTL loads the table answer and the term loaded 1. No run
+       reaches that state, since a request is decoded only while no table
+       access waits, but the proof compares next states from every state.
+     - medium
+     - The term also holds NOT (table_wait AND table_done), by one more nand2
+       and the cluster's and2.
+     - sign-off equiv on the change (result: passed on the second trial and
+       in Q1)
+

@@ -1040,3 +1040,43 @@ that every sink lies the same number of buffers below the root:
   RESET_B pins (their inputs switch with no more than the tester's skew
   against a clock 2.5 ns deep) goes ahead of the root.
 
+
+The change: STATUS[11]
+~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS[11] reads 1 while any port has a source quarantined (doc/interface.rst),
+the OR of the four quarantine_any flags, which are registers in the receive
+units. In the decode cycle reg_rdata loads 0 for a write and read_value for a
+read, and read_value[11] is 0 at the STATUS address, so the change is one term
+ORed into reg_rdata[11]'s D input. A table read's answer also loads reg_rdata
+and takes precedence in the RTL. No reachable state holds a decode and that
+answer at once, but sign-off's equivalence compares next states from every
+state, so the term holds that case off as well::
+
+    decode AND NOT access_write AND (access_addr = 0x01) AND (any flag)
+    AND NOT (table_wait AND table_done)
+
+Every literal is a register's own net, 15 nets in all. The term takes twelve
+gates of the cluster nearest the register (spare_0_4, 20 um away): two nor2
+and a nand2 for the flags, two nor3 for the six upper address bits, an
+inverter for access_write, two nand3 and a nor2 for the rest, a nand2 and
+the and2 for the table case, and the or2 that joins the present D input.
+nand2_1 is left out, because a Metal2 wire of the base runs over its output
+pin, where every router seed left a spacing marker. The RTL change and the
+bench case are patches in ``eco/``. ``eco/quarantine_status.tcl`` makes the
+change on the base's routed database with sign-off's parasitics, and
+``eco/branch_route.tcl`` routes it:
+
+- Each spare input joins the nearest Metal1 to Metal4 piece, 2 um long or
+  more, of its net by a new branch. The six tie nets that the gates leave, the
+  register's old D net (now ending at the or2) and the twelve new nets are
+  routed anew, 34 nets in all.
+- The router works on a scratch copy in which every other net is special, so
+  that its wires are fixed metal, and each joined net carries its old wire as
+  special wire with a temporary port on the target piece. The new wiring is
+  read off, the design goes back to its snapshot and the wiring is written in
+  again, each branch behind its net's old wire data.
+- The script stops if any other net, special wire, cell or port changed, if a
+  joined net's old wire data is not intact, if a routed net gained or lost a
+  shape above Metal4, on any router marker or wiring fault, and on an antenna
+  violation left after joining a spare diode.
