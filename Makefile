@@ -31,7 +31,7 @@ layout-check: place
 
 # README PICTURE
 # Generated: a reduced copy of the hand-off layout's own image
-picture: $(SCAN_GATE)/final/$(TOP).png
+picture: $(QSTATUS)/final/$(TOP).png
 	convert $< -resize 600x600 -strip doc/images/$(TOP).png
 
 # ECO PICTURE

@@ -472,23 +472,24 @@ Sign-off figures
 
 The IR, electromigration and clock limits are those of the yreka-sfr plan
 (sections Power grid and Clock structure). The figures are those of the
-hand-off layout, the ECO of release 1.2, in run S9. The release 1.1 layout
-signed off in the same run gives the same figures.
+hand-off layout of release 1.4, the STATUS[11] change on the layout with spare
+cells, in run Q1. The base signed off in the same run gives the same figures,
+but for 2.633 ns of insertion and 0.559 ns of skew.
 
 =============================================  ================================  ==========
 figure                                         limit                             value
 =============================================  ================================  ==========
-setup slack, worst over modes and corners      0 ns or more                      +0.67 ns
-hold slack, worst over modes and corners       0 ns or more                      +0.017 ns
-clk_core insertion, clk_core_i to every sink   3.5 ns                            2.560 ns
-clk_core skew                                  0.6 ns                            0.404 ns
-power at the peak workload, typical corner     none                              113.5 mW
-static IR drop, VDD, at the workload           19.2 mV (1.6%)                    3.55 mV
-static IR drop, VSS, at the workload           19.2 mV (1.6%)                    3.03 mV
-static IR drop, VDD, at 1.25 times             24 mV (2%)                        4.44 mV
-static IR drop, VSS, at 1.25 times             24 mV (2%)                        3.79 mV
-worst supply EM share, VDD                     35% of the LEF's DC limit         78%
-worst supply EM share, VSS                     35% of the LEF's DC limit         84%
+setup slack, worst over modes and corners      0 ns or more                      +0.82 ns
+hold slack, worst over modes and corners       0 ns or more                      +0.046 ns
+clk_core insertion, clk_core_i to every sink   3.5 ns                            2.634 ns
+clk_core skew                                  0.6 ns                            0.560 ns
+power at the peak workload, typical corner     none                              114.0 mW
+static IR drop, VDD, at the workload           19.2 mV (1.6%)                    3.84 mV
+static IR drop, VSS, at the workload           19.2 mV (1.6%)                    3.27 mV
+static IR drop, VDD, at 1.25 times             24 mV (2%)                        4.80 mV
+static IR drop, VSS, at 1.25 times             24 mV (2%)                        4.09 mV
+worst supply EM share, VDD                     35% of the LEF's DC limit         73%
+worst supply EM share, VSS                     35% of the LEF's DC limit         78%
 DRC                                            0 violations                      0
 LVS                                            netlists match                    match
 antenna                                        0 violations                      0
@@ -498,7 +499,7 @@ antenna                                        0 violations                     
 IR drop and electromigration
 ----------------------------
 
-From run S9 (commit ``6f5c399``), on the ECO layout, at the peak workload's measuring window, typical corner. The
+From run S9 (commit ``6f5c399``), on release 1.2's ECO layout, at the peak workload's measuring window, typical corner; release 1.4's layouts, on the same grid, read at most 0.40% at 1.25 times and 73% and 78% of the EM budget in Q1. The
 static drop is against ideal supplies at the five pads of each net, with the pads' own current
 left out. The worst share of each layer's EM budget (35% of the technology LEF's DC limit) comes
 from the project's EM script on sign-off's current files.

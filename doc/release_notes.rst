@@ -1,13 +1,18 @@
 Release notes
 =============
 
-yreka-sfr is released as layouts of one RTL, pinout and outline. The 100 MHz part is handed off
-as release 1.2's ECO layout, and the 111 MHz grade has a layout of its own since release 1.3.
-Every run named below has its record in the table of runs (``runs/runs.rst``).
+yreka-sfr is released as layouts of one RTL, pinout and outline. From release 1.4 the 100 MHz part
+is handed off as the STATUS[11] change on a layout with spare cells, and the 111 MHz grade has a
+layout of its own since release 1.3. Every run named below has its record in the table of runs
+(``runs/runs.rst``).
 
 =======  ============================================  ========================  ========================
 release  change                                        layout                    signed off in
 =======  ============================================  ========================  ========================
+1.4      a 100 MHz layout with spare cells (the        ``build/spares``,         Q1 (``6bc750d``), base
+         base), and STATUS[11] made of its spare       ``build/quarantine_``     and change; the
+         gates by a metal-only change                  ``status``                grade and release 1.2
+                                                                                 not rerun
 1.3      the 111 MHz grade, a layout of its own from   ``build/grade_111mhz``    S11 (``1db31dd``)
          release 1.2's RTL
 1.2      scan enable qualified by test mode, an ECO    ``build/scan_gate``       S9 (``6f5c399``), S10,
@@ -16,6 +21,66 @@ release  change                                        layout                   
                                                                                  S11
 1.0      first layout to pass the release bars         no longer kept            S7 (``e03ccd1``)
 =======  ============================================  ========================  ========================
+
+Release 1.4: spare cells and a metal-only change
+------------------------------------------------
+
+Release 1.4 is a new layout of the 100 MHz part, from release 1.2's RTL, with 51 clusters of spare
+cells under its metal (the base, ``build/spares``, files in ``flow/spares``), and a first
+metal-only change on it: STATUS[11] reads 1 while any port has a source quarantined
+(``build/quarantine_status``, files in ``eco/``). The yreka-sfr plan gives the clusters, the
+reset and scan-enable trees and the change (section Release 1.4). The change's layout is the
+100 MHz hand-off, and ``make views`` writes its views to ``build/views``. Release 1.1, the
+release 1.2 ECO and the grade are unchanged, and ``make signoff`` compares release 1.1's and the
+ECO's rebuilt DEF with S11's digests.
+
+Run Q1
+~~~~~~
+
+We ran ``make signoff-spares``, ``make signoff-quarantine`` and ``make views``, each with
+``SIGNOFF_FLAGS="--release -j 8" THREADS=4``, on a clean checkout of commit ``6bc750d`` with an
+empty home folder. Each sign-off was followed by the project's checks on its layout. Short
+excerpts are in ``runs/q1_signoff.txt`` and the figures in ``runs/signoff.csv``.
+
+- The base: SIGNOFF PASS with the release bars (31 checks passed), and every project check passed.
+  It took 47 minutes with its flow and GDS.
+- The change: SIGNOFF PASS with the release bars (32 checks passed, frozen and goals among them:
+  no cell added, removed, moved or resized, 34 nets rerouted), and every project check passed.
+  The new case failed on the base's routed netlist and passed on the change's. Only Metal1 to
+  Metal4, Via1 to Via3 and their fill differ between the two GDS. The record of the change
+  (spares, nets, branches, antenna ratios, slack) is in ``runs/runs.rst`` under run Q1.
+- The whole release run of ``make signoff`` (S12), which adds the grade and the byte-for-byte
+  comparison of release 1.1's and the ECO's DEF, was not run for this release.
+
+Figures of the base and the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ==================  ==================  ==================
+figure                             release 1.2         base (Q1)           change (Q1)
+                                   hand-off (S11)
+=================================  ==================  ==================  ==================
+setup, func, slow corner           +0.666 ns           +0.822 ns           +0.822 ns
+setup, scan, slow corner           +4.574 ns           +6.185 ns           +6.185 ns
+hold, worst mode, fast corner      +0.017 ns           +0.046 ns           +0.046 ns
+worst reset path, func             +4.63 ns            +6.39 ns            +6.39 ns
+worst reset path, scan             +4.57 ns            +6.18 ns            +6.18 ns
+core clock insertion, skew         2.560, 0.404 ns     2.633, 0.559 ns     2.634, 0.560 ns
+utilization, placed and routed     51.1%, 51.9%        50.6%, 51.5%        50.6%, 51.5%
+without spares                     -                   50.1%, 50.9%        50.1%, 50.9%
+cells, not fill or pads            45,510              46,614              46,614
+spare cells, area                  none                1,836, 21,468 um2   1,836, 12 gates used
+hold cells (hold repair, delay)    845, 587            842, 591            842, 591
+power, peak workload, typical      113.5 mW            113.97 mW           113.97 mW
+static IR at 1.25x, VDD and VSS    0.37%, 0.32%        0.40%, 0.34%        0.40%, 0.34%
+supply EM, VDD and VSS             78%, 84%            73%, 78%            73%, 78%
+=================================  ==================  ==================  ==================
+
+The worst reset paths of the base: the core reset, from its synchronizer through the test mux and
+five tree levels to 11,270 RESET_B pins, at +6.39 ns (func recovery), and rst_n_i through the
+reset pad, two buffers, the mux and three levels of the port reset's tree, at +6.18 ns (scan
+recovery). In scan mode rst_n_i reaches a bank capture register in ten stages (pad, two buffers,
+mux, buf_16 root and four levels) at +6.41 ns, against +0.156 ns through 62 chained buffers in
+the grade.
 
 Release 1.3: the 111 MHz grade
 ------------------------------
