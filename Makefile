@@ -90,11 +90,12 @@ signoff-scan-gate: scan-gate-layout views-release-1.2
 	exit $$status
 
 # EARLIER LAYOUTS, BYTE FOR BYTE
-# Release 1.1's DEF, and the ECO's from release 1.1's sign-off parasitics, against the digests of
-# run S11 (runs/s11_def.sha256)
+# Release 1.1's DEF, the ECO's from release 1.1's sign-off parasitics, and the grade's, against the
+# digests of run S11 (runs/s11_def.sha256)
 def-compare: final
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/yreka_sfr
 	$(MAKE) $(SCAN_GATE)/final/$(TOP).odb
+	$(MAKE) grade-stage-final
 	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/s11_def.sha256
 
 # HAND-OFF VIEWS
