@@ -473,8 +473,9 @@ Sign-off figures
 The IR, electromigration and clock limits are those of the yreka-sfr plan
 (sections Power grid and Clock structure). The figures are those of the
 hand-off layout of release 1.4, the STATUS[11] change on the layout with spare
-cells, in run Q1. The base signed off in the same run gives the same figures,
-but for 2.633 ns of insertion and 0.559 ns of skew.
+cells, in run S12 (run Q1 gave the same layout and figures). The base signed
+off in the same runs gives the same figures, but for 2.633 ns of insertion and
+0.559 ns of skew.
 
 =============================================  ================================  ==========
 figure                                         limit                             value
@@ -631,14 +632,14 @@ flop put into service adds no clock sink and keeps full scan.
 Open items
 ----------
 
-- The chip is signed off with the release bars (run S9, both the release 1.1
-  layout and the ECO layout of release 1.2), and every one of the project's
-  own checks passes on both.
-- The worst hold slack is +0.017 ns, on one path in port 0's receive unit, in
-  every mode at the fast corner. An ECO near it should be timed on sign-off's
-  parasitics.
+- The hand-off, release 1.4's STATUS[11] change, is signed off with the
+  release bars in run S12 together with its base and the 111 MHz grade, and
+  every one of the project's own checks passes on all three.
+- The worst hold slack of the hand-off is +0.046 ns, from port 1's tx_out
+  register to its boundary register at the fast corner. A later change near
+  it should be timed on sign-off's parasitics, as the STATUS[11] change was.
 - The kit's extra DRC rules are left out of a release sign-off at this size.
-  Their latch-up and metal tables found no marker on the ECO layout, and the
-  front-end table did not finish.
+  A sign-off drc run of their own on the hand-off's GDS (run D4) found no
+  marker outside the kit's pad cells.
 - The I/O supply figure above is an estimate from C x V^2 x f, not a sign-off
   result.

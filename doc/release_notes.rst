@@ -10,11 +10,11 @@ layout of its own since release 1.3. Every run named below has its record in the
 release  change                                        layout                    signed off in
 =======  ============================================  ========================  ========================
 1.4      a 100 MHz layout with spare cells (the        ``build/spares``,         Q1 (``6bc750d``), base
-         base), and STATUS[11] made of its spare       ``build/quarantine_``     and change; the
-         gates by a metal-only change                  ``status``                grade and release 1.2
-                                                                                 not rerun
-1.3      the 111 MHz grade, a layout of its own from   ``build/grade_111mhz``    S11 (``1db31dd``)
-         release 1.2's RTL
+         base), and STATUS[11] made of its spare       ``build/quarantine_``     and change; S12
+         gates by a metal-only change                  ``status``                (``c5cb3af``), whole
+                                                                                 release run
+1.3      the 111 MHz grade, a layout of its own from   ``build/grade_111mhz``    S11 (``1db31dd``),
+         release 1.2's RTL                                                       S12
 1.2      scan enable qualified by test mode, an ECO    ``build/scan_gate``       S9 (``6f5c399``), S10,
          on release 1.1's routed database                                        S11
 1.1      every project check passing                   ``build/final``           S8 (``ee2256d``), S9 to
@@ -37,7 +37,7 @@ ECO's rebuilt DEF with S11's digests.
 Run Q1
 ~~~~~~
 
-We ran ``make signoff-spares``, ``make signoff-quarantine`` and ``make views``, each with
+Run Q1 was ``make signoff-spares``, ``make signoff-quarantine`` and ``make views``, each with
 ``SIGNOFF_FLAGS="--release -j 8" THREADS=4``, on a clean checkout of commit ``6bc750d`` with an
 empty home folder. Each sign-off was followed by the project's checks on its layout. Short
 excerpts are in ``runs/q1_signoff.txt`` and the figures in ``runs/signoff.csv``.
@@ -49,8 +49,27 @@ excerpts are in ``runs/q1_signoff.txt`` and the figures in ``runs/signoff.csv``.
   The new case failed on the base's routed netlist and passed on the change's. Only Metal1 to
   Metal4, Via1 to Via3 and their fill differ between the two GDS. The record of the change
   (spares, nets, branches, antenna ratios, slack) is in ``runs/runs.rst`` under run Q1.
-- The whole release run of ``make signoff`` (S12), which adds the grade and the byte-for-byte
-  comparison of release 1.1's and the ECO's DEF, was not run for this release.
+
+Run S12
+~~~~~~~
+
+The whole release run, ``make signoff SIGNOFF_FLAGS="--release -j 8" THREADS=4`` on a clean
+checkout of commit ``c5cb3af`` with an empty home folder, took 184 minutes and ended with exit 0.
+It built and signed off the base, the change and the grade, wrote the hand-off views, and rebuilt
+release 1.1's and the ECO's DEF.
+
+- SIGNOFF PASS with the release bars for the base (31 checks passed), the change (32) and the
+  grade (31), and every project check passed on all three layouts.
+- The base's and the change's DEF are Q1's byte for byte, their GDS hold the same shapes on all
+  57 layers, and sign-off's figures of both are Q1's. The grade's sign-off figures are S11's.
+- Release 1.1's, the ECO's and the grade's DEF match S11's digests (``runs/s11_def.sha256``).
+
+Excerpts are in ``runs/s12_signoff.txt``.
+
+Beside the release run, the kit's extra DRC rules ran on the hand-off's GDS in a sign-off drc run
+without the release bars (D4): 863 rules with density, the 179-rule front-end table among them (62
+minutes on one core), and no marker outside the kit's pad cells. A copy of the kit's antenna deck
+that credits a diode only from the layer that joins it found no marker on the same GDS (D5).
 
 Figures of the base and the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +120,7 @@ The picture is the grade's routed layout of run S11, reduced from the layout's o
 Run S11
 ~~~~~~~
 
-We ran the whole sign-off with ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean
+Run S11 was the whole sign-off, ``make signoff SIGNOFF_FLAGS="--release -j 8"``, on a clean
 checkout of commit ``1db31dd`` with an empty home folder. It signed off release 1.1's layout,
 then made the ECO and signed off its layout, then built the grade's layout and signed it off with
 ``signoff/yreka_sfr_111mhz.toml``. The project's own checks followed each sign-off on the same
