@@ -235,7 +235,8 @@ spi_sck_i                  100 ns at least       100 ns at least
 clk_core_i in scan test    40 ns (25 MHz)        40 ns (25 MHz)
 =========================  ====================  ====================
 
-Both grades have the same pinout, registers and behaviour.
+Both grades have the same pinout and registers. The 111 MHz grade is built from
+release 1.2's RTL, so its STATUS[11] reads 0.
 
 
 Link interface
@@ -277,7 +278,8 @@ is one word: destination, source, one cargo byte and EOP.
 
 - A packet with fewer than three data N-chars before its end marker is a runt.
   It is dropped whole and counted in ERRORS. An end marker with no packet open
-  is a runt of no data N-chars.
+  is a runt of no data N-chars. A runt is counted in ERRORS and in no drop
+  count, whatever its destination or source.
 - The first data N-char after an end marker, and the first after LINK_UP,
   starts a new packet.
 - The switch forwards a packet unchanged, header included. The end marker keeps
@@ -408,21 +410,31 @@ unit chooses only healthy ports.
   included, is dropped without being counted, and so are data N-chars, FCTs
   and undefined control codes that arrive while the port waits for LINK_UP.
 - On LINK_DOWN the port is down. Its receive side ends an open packet with EEP
-  in the buffer, so that its output sees EEP, and drops the rest of it. Its
+  in the buffer, so that its output sees EEP, and drops the rest of it. The
+  EEP takes the place of the packet's next N-char, so the N-chars already
+  received are kept. A packet with no complete word yet is dropped whole and
+  not counted. Words already in the receive FIFO are written as usual, so the
+  packets that they complete are forwarded. Its
   transmit side discards the rest of the packet it was sending, frees its pages
   and sends FILL until its RESTART. Packets queued to a down output are
   discarded, their pages are freed and each is counted in that output's DROPS
-  register.
+  register. A packet that the transmit side has started to read is not counted
+  in DROPS.
 
 Taking a port out of service (clearing its CONTROL bit):
 
 - Its receive side ends an open packet with EEP in the buffer, grants no more
-  credit and drops what arrives, without counting it (except during BIST).
+  credit and drops what arrives, without counting it (except during BIST). The
+  EEP takes the place of the packet's next N-char, so the N-chars already
+  received are kept. A packet with no complete word yet is dropped whole and
+  not counted. Words already in the receive FIFO are written as usual, so the
+  packets that they complete are forwarded.
 - Its transmit side sends nothing more of the packet it was sending. It sends
   EEP at once, as the next N-char of the word in progress if that word has room,
   or as a word of its own if it has credit. With neither it sends no EEP, and
   the link controller closes the packet at the next RESTART. Then it sends FILL.
 - Its queue is discarded and each packet in it is counted in its DROPS register.
+  A packet that the transmit side has started to read is not counted in DROPS.
 - PORT_STATUS keeps showing the state of the lane (link up, LINK_UP awaited),
   and LINK_UP and LINK_DOWN still change it.
 
@@ -486,7 +498,8 @@ include the input's own port, and the packet is then sent back on it.
 - Each input keeps a round-robin pointer at its last choice. The search starts
   at the port after it. The first candidate with transmit credit above zero is
   taken. If no candidate has credit, the first candidate in the search order is
-  taken. The pointer moves to the port taken.
+  taken. The pointer moves to the port taken. After reset every pointer is at
+  port 0, so an input's first search starts at port 1.
 - The route is known before the packet's first word is written.
 
 The routing table is not cleared by rst_n_i. Its content after power-up is
@@ -617,7 +630,8 @@ Handshake
 The SPI logic runs on spi_sck_i and the registers on clk_core. A frame crosses
 between them with a level handshake:
 
-- A read request is raised after cycle 7 and a write request after cycle 31.
+- A read request is raised at edge 8 and a write request at edge 32, so a frame
+  whose CS_N rises before that edge is not done.
   The request passes a two-flop synchronizer into clk_core.
 - The core does the access once, on the rising edge of the request, and raises
   an acknowledge. The answer comes within 8 core cycles of the synchronized
@@ -703,7 +717,8 @@ Fields
   From release 1.4, bit 11 is 1 while any port has a source quarantined, which
   is the OR of QUARANTINE[14] of the four ports, so that one read gives the
   state of the health monitor. It follows the quarantine bits in the cycle of
-  the read, as QUARANTINE[14] does. In release 1.2 and earlier it reads 0.
+  the read, as QUARANTINE[14] does. In release 1.2 and earlier, and on the
+  111 MHz grade, it reads 0.
 - CONTROL. Clearing bit p takes port p out of service (see Link state).
   Setting it puts the port back in service and sends RESTART.
 - BIST_CONTROL. A start is refused unless every port is out of service, no

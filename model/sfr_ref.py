@@ -246,7 +246,7 @@ class Switch:
             setting = police.get(str(p), {})
             self.policers.append(Policer(setting.get("enable", False), setting.get("buckets", []),
                                          setting.get("depth", 8), setting.get("rate", 1)))
-        self.last_choice = [PORTS - 1] * PORTS
+        self.last_choice = [0] * PORTS
         self.outputs = [[] for _ in range(PORTS)]
         self.dropped = []
 
@@ -301,7 +301,8 @@ class Switch:
                 reason = "no_route"
             else:
                 self.last_choice[port] = output
-        if reason is None and len(data) < 3:
+        # a runt is counted as a runt whatever else it met, and the checks above keep their effects
+        if len(data) < 3:
             reason = "runt"
 
         if reason is not None:
@@ -359,6 +360,7 @@ class Switch:
                 return sent
             if status != "clean":
                 self.counters.buffer_single += 1
+                self.counters.error(output)
             for c in chars:
                 sent.append(c)
                 if c in (EOP, EEP):

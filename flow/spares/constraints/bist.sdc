@@ -1,7 +1,0 @@
-# BIST MODE OF THE LAYOUT WITH SPARE CELLS
-set spares_dir [file dirname [info script]]
-set mode_dir [file join $spares_dir .. .. constraints]
-source [file join $mode_dir grade.sdc]
-source [file join $mode_dir func_mode.sdc]
-source [file join $mode_dir bist_mode.sdc]
-source [file join $mode_dir shift_paths.sdc]
