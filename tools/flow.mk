@@ -57,9 +57,8 @@ $(eval $(call layout_stage,floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,scan_insert,$(BUILD)/floorplan/$(TOP).odb,scan_insert))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_insert/$(TOP).odb,pdn))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb,global_place))
-# A layout with spare cells places them, and builds its reset and scan-enable trees, in a stage of
-# its own between global placement and the scan stitch
-SPARES_SCRIPT ?=
+# The 100 MHz part places its spare cells, and builds its reset and scan-enable trees, in a stage of
+# its own between global placement and the scan stitch. The grade has no such stage.
 ifneq ($(SPARES_SCRIPT),)
 $(eval $(call layout_stage,spares,$(BUILD)/global_place/$(TOP).odb,spares,$(SPARES_SCRIPT)))
 STITCH_INPUT := $(BUILD)/spares/$(TOP).odb

@@ -1,8 +1,7 @@
 # 111 MHZ SPEED GRADE
-# Release 1.2's RTL (the patched copy of $(SCAN_GATE_SRC)) in a layout of its own, through the whole
-# flow in $(GRADE) with the grade's constraints and settings from $(GRADE_DIR). The flow runs as a
-# second make of the same stages with the grade's folder as its build folder, so that release 1.1's
-# stages and their inputs stay as they are.
+# The RTL in a layout of its own, through the whole flow in $(GRADE) with the grade's constraints and
+# settings from $(GRADE_DIR) and without spare cells. The flow runs as a second make of the same stages
+# with the grade's folder as its build folder, so that the 100 MHz part's stages stay as they are.
 GRADE := $(BUILD)/grade_111mhz
 GRADE_DIR := flow/grade_111mhz
 GRADE_PERIOD := 9
@@ -10,18 +9,17 @@ GRADE_DESIGN := $(GRADE)/design.json
 GRADE_CONFIG := signoff/yreka_sfr_111mhz.toml
 GRADE_OUT := $(BUILD)/signoff/yreka_sfr_111mhz
 GRADE_VIEWS := $(BUILD)/views_111mhz
-GRADE_MAKE = $(MAKE) BUILD=$(GRADE) RTL_FILES="$(SCAN_GATE_RTL)" CONSTRAINT_DIR=$(GRADE_DIR)/constraints \
-	GRADE_SETTINGS=$(GRADE_DIR)/settings.tcl GRADE_SCRIPTS="$(wildcard $(GRADE_DIR)/*.tcl)" \
-	SYNTH_KEEP_CELLS="$(SYNTH_KEEP_CELLS) u_scan_en_gate" CONFIG=$(GRADE_CONFIG)
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE) CONSTRAINT_DIR=$(GRADE_DIR)/constraints GRADE_SETTINGS=$(GRADE_DIR)/settings.tcl \
+	GRADE_SCRIPTS="$(wildcard $(GRADE_DIR)/*.tcl)" SPARES_SCRIPT= CONFIG=$(GRADE_CONFIG)
 
 .PHONY: grade-design grade-synth grade-place grade-route grade-final grade-layout
 
 # DESIGN DESCRIPTION
-# The patched copy's, with clk_core at the grade's period, which every bench run then takes, and the
+# The project's, with clk_core at the grade's period, which every bench run then takes, and the
 # grade's functional constraints
 grade-design: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(SCAN_GATE_SRC)/design.json tools/grade.mk
+$(GRADE_DESIGN): design.json tools/grade.mk
 	@mkdir -p $(@D)
 	@python3 -c 'import json, sys; \
 	design = json.load(open(sys.argv[1])); \
@@ -31,27 +29,26 @@ $(GRADE_DESIGN): $(SCAN_GATE_SRC)/design.json tools/grade.mk
 	json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@.tmp && mv $@.tmp $@
 
 # LAYOUT
-grade-synth: $(SCAN_GATE_SRC)/design.json
+grade-synth:
 	@$(GRADE_MAKE) synth
-grade-place: $(SCAN_GATE_SRC)/design.json
+grade-place:
 	@$(GRADE_MAKE) place
-grade-route: $(SCAN_GATE_SRC)/design.json
+grade-route:
 	@$(GRADE_MAKE) route
-grade-final: $(SCAN_GATE_SRC)/design.json
+grade-final:
 	@$(GRADE_MAKE) final
 grade-layout: grade-final grade-design
 
 # One stage's database, for experiments: make grade-stage-final
-grade-stage-%: $(SCAN_GATE_SRC)/design.json
+grade-stage-%:
 	@$(GRADE_MAKE) $(GRADE)/$*/$(TOP).odb
 
 # CONTINUOUS INTEGRATION
-# The grade's flow through placement, its early sign-off, the patched layout check and the proof of
-# its placed netlist
-GRADE_LAYOUT_CHECK := $(SCAN_GATE_SRC)/flow/check_layout.tcl
+# The grade's flow through placement, its early sign-off, the layout check and the proof of its placed
+# netlist
 .PHONY: grade-ci grade-views signoff-grade grade-picture
-grade-ci: $(GRADE_DESIGN) $(SCAN_GATE_SRC)/design.json
-	@$(GRADE_MAKE) place early layout-check equivalence LAYOUT_CHECK=$(GRADE_LAYOUT_CHECK)
+grade-ci: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) place early layout-check equivalence
 
 # VIEWS
 # The grade's hand-off views, in a folder of their own beside the 100 MHz part's
@@ -67,7 +64,7 @@ signoff-grade: grade-layout grade-views
 	status=0; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_OUT) || status=1; \
 	$(MAKE) -k checks scan-enable-query CHECK_STAGE=grade_111mhz/final SIGNOFF_OUT=$(GRADE_OUT) \
-	  CHECKS_OUT=$(GRADE)/checks RESET_RTL="$(SCAN_GATE_RTL)" LAYOUT_CHECK=$(GRADE_LAYOUT_CHECK) \
+	  CHECKS_OUT=$(GRADE)/checks \
 	  CONSTRAINT_DIR=$(GRADE_DIR)/constraints CHECK_PERIOD=$(GRADE_PERIOD) SCAN_CHAINS=$(GRADE)/scan_stitch/scan_chains.txt \
 	  CLOCK_CHECK_ENV="$(GRADE_CLOCK_RULES)" || status=1; \
 	exit $$status
