@@ -1,13 +1,15 @@
 # DESIGN
 TOP := yreka_sfr
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# A speed grade other than the 100 MHz part names its constraint folder, whose mode files read the
-# ones of flow/constraints, and its settings file, which the layout scripts read after their own.
+# The 100 MHz part reads the settings of its layout with spare cells after the flow's own, and the
+# grade's procedures for the clock tree. The 111 MHz grade names its own constraint folder, whose
+# mode files read the ones of flow/constraints, and its own settings.
 CONSTRAINT_DIR ?= flow/constraints
 SDC_FILE ?= $(CONSTRAINT_DIR)/func.sdc
 SDC_FILES = $(sort $(wildcard flow/constraints/*.sdc $(CONSTRAINT_DIR)/*.sdc))
-GRADE_SETTINGS ?=
-GRADE_SCRIPTS ?=
+GRADE_SETTINGS ?= flow/spares/settings.tcl
+GRADE_SCRIPTS ?= flow/spares/settings.tcl flow/grade_111mhz/clock_groups.tcl
+SPARES_SCRIPT ?= flow/spares/spares.tcl
 export GRADE_SETTINGS
 
 # KIT
@@ -38,7 +40,7 @@ TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # Pads are placed by the floorplan, scan flops by the scan stage. Flops without Q_N have no scan twin
 # with the same pins.
 SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_sighold sg13g2_lgcp_1
-SYNTH_KEEP_CELLS := u_pad_* *.u_cell
+SYNTH_KEEP_CELLS := u_pad_* *.u_cell u_scan_en_gate
 CLOCK_GATE := sg13g2_slgcp_1
 
 # LAYOUT

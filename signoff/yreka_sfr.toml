@@ -2,10 +2,22 @@ include = "signoff/yreka_sfr.limits.toml"
 design = "design.json"
 patience = 4
 
+# The 100 MHz part, with spare-cell clusters under the metal
 [files]
 synth = "build/synth/yreka_sfr.v"
 def = "build/final/yreka_sfr.def"
 gds = "build/final/yreka_sfr.gds"
+
+# FAULTS
+# The chip top without the scan-enable qualifier: the scan_pulse run must fail on it
+[[fault]]
+patch = "tests/faults/scan_en_ungated.patch"
+fails = "bench:run/test=scan_pulse"
+
+# STATUS[11] stuck at 0
+[[fault]]
+patch = "tests/faults/status_quarantine_zero.patch"
+fails = "bench:run/test=quarantine_status"
 
 # VIEWS
 # The pad ring needs the I/O and bond pad abstracts besides the core cells
@@ -133,11 +145,12 @@ reason = "set by the tester before the clocks start and held through the whole t
 [[crossing]]
 scheme = "static"
 from = ["scan_en_i"]
-reason = "held low in functional use, and turned by the tester only while the scan clock is held between shift and capture"
+reason = "free in functional use, since test_mode_i low alone holds the core's scan enable low at the qualifying gate; in test mode the tester turns it only while the scan clock is held between shift and capture"
 
 # INSERTED LOGIC
+# With the qualifier, test_mode_i low alone holds every scan enable low, so scan_en_i is left free.
 [[inserted]]
-hold = { scan_en_i = 0, test_mode_i = 0 }
+hold = { test_mode_i = 0 }
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched after global placement; the chains use link pads of the RTL, whose scan muxes pass the functional bit while test_mode_i is low"
 

@@ -2,10 +2,9 @@ include = "signoff/yreka_sfr_111mhz.limits.toml"
 design = "build/grade_111mhz/design.json"
 patience = 4
 
-# The 111 MHz grade: release 1.2's RTL (the patched copy, with its bench and the scan_pulse run) in a
-# layout of its own. The design description is the patched copy's with clk_core at 9 ns, so that
-# every bench run takes the 9 ns period. The layout folder is a variable, so that release 1.2's
-# layout can be timed against the grade's limits as it stands (-D layout=build/scan_gate).
+# The 111 MHz grade in a layout of its own. The design description is the project's with clk_core at
+# 9 ns, so that every bench run takes the 9 ns period. The layout folder is a variable, so that
+# another layout can be timed against the grade's limits as it stands (-D layout=FOLDER).
 [vars]
 layout = "build/grade_111mhz"
 
@@ -15,10 +14,15 @@ def = "$layout/final/yreka_sfr.def"
 gds = "$layout/final/yreka_sfr.gds"
 
 # FAULTS
-# The release 1.1 chip top in the patched copy: the scan_pulse run must fail on it
+# The chip top without the scan-enable qualifier: the scan_pulse run must fail on it
 [[fault]]
-patch = "tests/faults/scan_gate_removed.patch"
+patch = "tests/faults/scan_en_ungated.patch"
 fails = "bench:run/test=scan_pulse"
+
+# STATUS[11] stuck at 0
+[[fault]]
+patch = "tests/faults/status_quarantine_zero.patch"
+fails = "bench:run/test=quarantine_status"
 
 # VIEWS
 # The pad ring needs the I/O and bond pad abstracts besides the core cells
@@ -65,8 +69,8 @@ sdc = ["flow/grade_111mhz/constraints/bist.sdc"]
 # main bench may not reach: a second top wraps it and binds a guard to the three macro types.
 [[extra_bench]]
 top = "yreka_sfr_macro_tb"
-files = ["build/scan_gate/src/tb/yreka_sfr_tb.sv", "build/scan_gate/src/tb/yreka_sfr_macro_tb.sv"]
-inc = ["build/scan_gate/src/tb"]
+files = ["tb/yreka_sfr_tb.sv", "tb/yreka_sfr_macro_tb.sv"]
+inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist"]
 

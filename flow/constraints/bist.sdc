@@ -1,5 +1,6 @@
-# BIST MODE OF THE 100 MHZ GRADE
-set grade_dir [file dirname [info script]]
-source [file join $grade_dir grade.sdc]
-source [file join $grade_dir func_mode.sdc]
-source [file join $grade_dir bist_mode.sdc]
+# BIST MODE OF THE 100 MHZ PART
+set mode_dir [file dirname [info script]]
+source [file join $mode_dir grade.sdc]
+source [file join $mode_dir func_mode.sdc]
+source [file join $mode_dir bist_mode.sdc]
+source [file join $mode_dir shift_paths.sdc]

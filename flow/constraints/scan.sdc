@@ -1,4 +1,4 @@
-# SCAN MODE OF THE 100 MHZ GRADE
-set grade_dir [file dirname [info script]]
-source [file join $grade_dir grade.sdc]
-source [file join $grade_dir scan_mode.sdc]
+# SCAN MODE OF THE 100 MHZ PART
+set mode_dir [file dirname [info script]]
+source [file join $mode_dir grade.sdc]
+source [file join $mode_dir scan_mode.sdc]

@@ -1,9 +1,9 @@
 # 100 MHZ LAYOUT WITH SPARE CELLS
-# Read after the settings of the 100 MHz part, which it overrides where this layout differs. Each flow
-# script reads it through GRADE_SETTINGS, so none of these reaches release 1.1's layout or the grade's.
+# Read after flow/settings.tcl, which it overrides where this layout differs. Each flow script reads it
+# through GRADE_SETTINGS, in whose place the 111 MHz grade names its own settings.
 
 # FLOORPLAN
-# Release 1.1's outline (die 2,721.60 um square), and with it the pad ring, the macro places and the
+# The chip's fixed outline (die 2,721.60 um square), and with it the pad ring, the macro places and the
 # grid, which the floorplan derives from the core
 set fixed_core_size 1995.84               ;# um
 
