@@ -60,16 +60,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=routing",
+      "+test=latency,odd_length",
+      "+test=routing,ecc",
       "+test=mixed",
       "+test=policer",
-      "+test=ecc",
       "+test=link",
-      "+test=odd_length",
       "+test=spi",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=scan_pulse,quarantine_status",
+      "+test=drop_credit,runt_route,bist_drops",
+      "+test=spi_reset_frame,scrub_bist,table_reset"
     ]
   },
   "spec": "doc/interface.rst",
