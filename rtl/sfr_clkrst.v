@@ -85,10 +85,30 @@ module sfr_clkrst (
     .clk(clk_spi)
   );
 
+  // The SPI domain is held in reset between frames, while spi_sck is stopped. After a core reset it stays in
+  // reset until CS_N has been seen high, so that the rest of a frame cut by rst_n_i is ignored. The flag can
+  // rise up to two core cycles after CS_N falls, which leaves 28 ns or more before SCK edge 0.
+  wire spi_cs_n_core;
+  reg  spi_deselect_seen;        // CS_N high since the core reset
   wire spi_frame_rst_n;
 
-  // The SPI domain is held in reset between frames, while spi_sck is stopped
-  assign spi_frame_rst_n = rst_n & ~spi_cs_n;
+  sfr_sync u_spi_cs_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(spi_cs_n),
+    .q(spi_cs_n_core)
+  );
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      spi_deselect_seen <= 1'b0;
+    end else if (spi_cs_n_core) begin
+      spi_deselect_seen <= 1'b1;
+    end
+  end
+
+  assign spi_frame_rst_n = rst_n & spi_deselect_seen & ~spi_cs_n;
+
   // A kept cell, so that test mode blocks CS_N from the SPI reset in timing as well as in function
   sg13g2_mux2_1 u_spi_reset_mux (
     .A0(spi_frame_rst_n),

@@ -302,10 +302,10 @@ module sfr_core #(
   // ROUTE
   wire [3:0]  lookup_request;
   wire [31:0] lookup_address;
-  wire [3:0]  lookup_tag;
+  wire [7:0]  lookup_tag;
   wire [3:0]  lookup_taken;
   wire [3:0]  result_valid;
-  wire        result_tag;
+  wire [1:0]  result_tag;
   wire        result_ok;
   wire [1:0]  result_port;
   wire [3:0]  healthy;
@@ -396,7 +396,7 @@ module sfr_core #(
     .bist_finished(bist_finished),
     .lookup_request(lookup_request[0]),
     .lookup_address(lookup_address[7:0]),
-    .lookup_tag(lookup_tag[0]),
+    .lookup_tag(lookup_tag[1:0]),
     .lookup_taken(lookup_taken[0]),
     .result_valid(result_valid[0]),
     .result_tag(result_tag),
@@ -481,7 +481,7 @@ module sfr_core #(
     .bist_finished(bist_finished),
     .lookup_request(lookup_request[1]),
     .lookup_address(lookup_address[15:8]),
-    .lookup_tag(lookup_tag[1]),
+    .lookup_tag(lookup_tag[3:2]),
     .lookup_taken(lookup_taken[1]),
     .result_valid(result_valid[1]),
     .result_tag(result_tag),
@@ -566,7 +566,7 @@ module sfr_core #(
     .bist_finished(bist_finished),
     .lookup_request(lookup_request[2]),
     .lookup_address(lookup_address[23:16]),
-    .lookup_tag(lookup_tag[2]),
+    .lookup_tag(lookup_tag[5:4]),
     .lookup_taken(lookup_taken[2]),
     .result_valid(result_valid[2]),
     .result_tag(result_tag),
@@ -651,7 +651,7 @@ module sfr_core #(
     .bist_finished(bist_finished),
     .lookup_request(lookup_request[3]),
     .lookup_address(lookup_address[31:24]),
-    .lookup_tag(lookup_tag[3]),
+    .lookup_tag(lookup_tag[7:6]),
     .lookup_taken(lookup_taken[3]),
     .result_valid(result_valid[3]),
     .result_tag(result_tag),

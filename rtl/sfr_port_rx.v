@@ -31,10 +31,10 @@ module sfr_port_rx #(
   // route lookup
   output reg                        lookup_request,
   output reg  [7:0]                 lookup_address,
-  output reg                        lookup_tag,
+  output reg  [1:0]                 lookup_tag,
   input  wire                       lookup_taken,
   input  wire                       result_valid,
-  input  wire                       result_tag,
+  input  wire [1:0]                 result_tag,
   input  wire                       result_ok,
   input  wire [1:0]                 result_port,
   // queue manager
@@ -201,7 +201,7 @@ module sfr_port_rx #(
   reg [1:0]  position;
   reg [26:0] assembly;
   reg [15:0] word_count;
-  reg        packet_tag;
+  reg [1:0]  packet_tag;         // tells an answer from those of the next three packets
   reg [7:0]  source;
   reg        abort_pending;
   reg        abort_discard;
@@ -250,12 +250,14 @@ module sfr_port_rx #(
     endcase
   end
 
+  wire drop_open;
+  wire discarding;
   wire normal;
   wire runt;
   wire complete;
   wire length_cut;
 
-  assign normal = in_packet & ~discard;
+  assign normal = in_packet & ~discarding;
   assign runt = accept & normal & is_end & (word_count == 16'd0) & (position != 2'd3) & ~credit_error;
   assign complete = accept & normal & ~credit_error & ~runt & (is_end | (is_data & (position == 2'd3)));
   assign length_cut = complete & ~is_end & ((word_count + 16'd1) == max_len);
@@ -282,7 +284,7 @@ module sfr_port_rx #(
   reg       police_unassigned;
   reg       police_empty;
 
-  reg       out_tag;
+  reg [1:0] out_tag;
   reg       out_route;
   reg       out_route_ok;
   reg [1:0] out_port;
@@ -298,6 +300,10 @@ module sfr_port_rx #(
   assign decision_drop = ~out_route_ok | out_screened;
   assign out_push = out_valid & ~fifo_full & (~out_first | (decision_ready & ~decision_drop));
   assign out_drop = out_valid & out_first & decision_ready & decision_drop;
+
+  // The N-char taken in the cycle that drops the open packet's first word is dropped with it
+  assign drop_open = out_drop & ~out_last & ~end_pending & in_packet;
+  assign discarding = discard | drop_open;
 
   // SOURCE SCREEN
   reg  source_check;
@@ -351,7 +357,7 @@ module sfr_port_rx #(
   wire stray_end;
 
   assign stray_end = accept & is_end & ~in_packet;
-  assign held_add = {4'd0, word_start & credit_ok & ((~in_packet & is_data) | (in_packet & ~discard))} + {4'd0, abort_word & (position == 2'd0)};
+  assign held_add = {4'd0, word_start & credit_ok & ((~in_packet & is_data) | normal)} + {4'd0, abort_word & (position == 2'd0)};
   wire drop_following;
 
   // A dropped first word takes its packet's waiting end word, or else the partial word in assembly
@@ -385,7 +391,7 @@ module sfr_port_rx #(
       position <= 2'd0;
       assembly <= 27'd0;
       word_count <= 16'd0;
-      packet_tag <= 1'b0;
+      packet_tag <= 2'd0;
       source <= 8'd0;
       source_check <= 1'b0;
       source_check_late <= 1'b0;
@@ -393,7 +399,7 @@ module sfr_port_rx #(
       abort_discard <= 1'b0;
       lookup_request <= 1'b0;
       lookup_address <= 8'd0;
-      lookup_tag <= 1'b0;
+      lookup_tag <= 2'd0;
       out_valid <= 1'b0;
       end_pending <= 1'b0;
       end_pending_eep <= 1'b0;
@@ -406,7 +412,7 @@ module sfr_port_rx #(
       quarantined <= 1'b0;
       police_unassigned <= 1'b0;
       police_empty <= 1'b0;
-      out_tag <= 1'b0;
+      out_tag <= 2'd0;
       out_route <= 1'b0;
       out_route_ok <= 1'b0;
       out_port <= 2'd0;
@@ -462,7 +468,7 @@ module sfr_port_rx #(
         position <= 2'd1;
         assembly[8:0] <= nchar;
         word_count <= 16'd0;
-        packet_tag <= ~packet_tag;
+        packet_tag <= packet_tag + 2'd1;
         decision_route <= 1'b0;
         quarantined <= 1'b0;
         police_unassigned <= 1'b0;
@@ -470,9 +476,9 @@ module sfr_port_rx #(
         if (credit_ok) begin
           lookup_request <= 1'b1;
           lookup_address <= nchar_data;
-          lookup_tag <= ~packet_tag;
+          lookup_tag <= packet_tag + 2'd1;
         end
-      end else if (accept && in_packet && discard && (is_data || is_end)) begin
+      end else if (accept && in_packet && discarding && (is_data || is_end)) begin
         position <= is_end ? 2'd0 : position + 2'd1;
         if (is_end) begin
           in_packet <= 1'b0;
@@ -535,7 +541,7 @@ module sfr_port_rx #(
           out_last <= 1'b1;
         end
       end
-      if (link_event && in_packet && discard) begin
+      if (link_event && in_packet && discarding) begin
         in_packet <= 1'b0;
         discard <= 1'b0;
         position <= 2'd0;
@@ -544,28 +550,37 @@ module sfr_port_rx #(
   end
 
   // EVENTS
-  reg bist_drop_pending;
+  // The word phase restarts at each end marker, LINK_UP and LINK_DOWN, because the link controller drops an
+  // unfinished packet before it sends either code. Words wait for the port's count slot, one cycle in four.
+  reg [4:0] bist_drop_pending;   // words to count in BIST_DROPS
   reg [1:0] drop_position;
+
+  wire bist_word;
+  wire bist_count;
+
+  assign bist_word = bist_active & (is_data | is_end) & (drop_position == 2'd0);
+  assign bist_count = (bist_drop_pending != 5'd0) & (slot == PORT);
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       port_error <= 1'b0;
       port_drop <= 1'b0;
       bist_drop <= 1'b0;
-      bist_drop_pending <= 1'b0;
+      bist_drop_pending <= 5'd0;
       drop_position <= 2'd0;
     end else begin
       port_error <= code_error | link_up_error | credit_error | runt | stray_end | length_cut;
       port_drop <= out_drop;
-      if (is_data || is_end) begin
-        drop_position <= is_end ? 2'd0 : drop_position + 2'd1;
+      if (is_end || is_link_up || is_link_down) begin
+        drop_position <= 2'd0;
+      end else if (is_data) begin
+        drop_position <= drop_position + 2'd1;
       end
-      bist_drop <= 1'b0;
-      if (bist_active && (is_data || is_end) && (drop_position == 2'd0)) begin
-        bist_drop_pending <= 1'b1;
-      end else if (bist_drop_pending && (slot == PORT)) begin
-        bist_drop_pending <= 1'b0;
-        bist_drop <= 1'b1;
+      bist_drop <= bist_count;
+      if (bist_word && !bist_count && (bist_drop_pending != 5'd31)) begin
+        bist_drop_pending <= bist_drop_pending + 5'd1;
+      end else if (bist_count && !bist_word) begin
+        bist_drop_pending <= bist_drop_pending - 5'd1;
       end
     end
   end

@@ -9,10 +9,10 @@ module sfr_route (
   // lookups
   input  wire [3:0]  lookup_request,    // level until taken
   input  wire [31:0] lookup_address,
-  input  wire [3:0]  lookup_tag,
+  input  wire [7:0]  lookup_tag,
   output reg  [3:0]  lookup_taken,
   output reg  [3:0]  result_valid,
-  output reg         result_tag,
+  output reg  [1:0]  result_tag,
   output reg         result_ok,
   output reg  [1:0]  result_port,
   input  wire [3:0]  healthy,
@@ -59,17 +59,28 @@ module sfr_route (
   reg [7:0] scrub_address;
 
   // SLOT CHOICE
+  reg        slot_enable;        // low in the core reset
   wire [1:0] slot_input;
+  wire       slot_free;
   wire       lookup_go;
   wire       access_go;
   wire       writeback_go;
   wire       scrub_go;
 
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slot_enable <= 1'b0;
+    end else begin
+      slot_enable <= 1'b1;
+    end
+  end
+
   assign slot_input = slot;
-  assign lookup_go = ~hold & lookup_request[slot_input];
-  assign access_go = ~hold & ~lookup_go & access_pending;
-  assign writeback_go = ~hold & ~lookup_go & ~access_pending & writeback_pending;
-  assign scrub_go = ~hold & ~lookup_go & ~access_pending & ~writeback_pending;
+  assign slot_free = slot_enable & ~hold;
+  assign lookup_go = slot_free & lookup_request[slot_input];
+  assign access_go = slot_free & ~lookup_go & access_pending;
+  assign writeback_go = slot_free & ~lookup_go & ~access_pending & writeback_pending;
+  assign scrub_go = slot_free & ~lookup_go & ~access_pending & ~writeback_pending;
 
   always @(*) begin
     lookup_taken = 4'd0;
@@ -105,7 +116,7 @@ module sfr_route (
 
   reg [2:0]  stage1_op;
   reg [1:0]  stage1_input;
-  reg        stage1_tag;
+  reg [1:0]  stage1_tag;
   reg [7:0]  stage1_address;
   reg        stage1_stale;
 
@@ -115,29 +126,29 @@ module sfr_route (
   assign slot_address = lookup_go ? lookup_address[8*slot_input +: 8] : (access_go ? access_address : (writeback_go ? writeback_address : scrub_address));
   assign slot_op = lookup_go ? OP_LOOKUP : (access_go ? (access_write ? OP_WRITE : OP_READ) : (writeback_go ? OP_WRITE : (scrub_go ? OP_SCRUB : OP_NONE)));
 
+  // The macro's controls take no reset, so that rst_n_i cannot change them at its pins between clock edges.
+  // The core reset idles them from the next edge on, because no slot is used in it.
+  always @(posedge clk_core) begin
+    macro_men <= (slot_op != OP_NONE);
+    macro_wen <= (slot_op == OP_WRITE);
+    macro_ren <= (slot_op != OP_NONE) & (slot_op != OP_WRITE);
+    macro_addr <= slot_address;
+    if (slot_op == OP_WRITE) begin
+      macro_din <= {3'd0, ~write_check, write_entry ^ write_flip};
+    end
+  end
+
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      macro_men <= 1'b0;
-      macro_wen <= 1'b0;
-      macro_ren <= 1'b0;
-      macro_addr <= 8'd0;
-      macro_din <= 16'd0;
       stage1_op <= OP_NONE;
       stage1_input <= 2'd0;
-      stage1_tag <= 1'b0;
+      stage1_tag <= 2'd0;
       stage1_address <= 8'd0;
       stage1_stale <= 1'b0;
     end else begin
-      macro_men <= (slot_op != OP_NONE);
-      macro_wen <= (slot_op == OP_WRITE);
-      macro_ren <= (slot_op != OP_NONE) & (slot_op != OP_WRITE);
-      macro_addr <= slot_address;
-      if (slot_op == OP_WRITE) begin
-        macro_din <= {3'd0, ~write_check, write_entry ^ write_flip};
-      end
       stage1_op <= slot_op;
       stage1_input <= slot_input;
-      stage1_tag <= lookup_tag[slot_input];
+      stage1_tag <= lookup_tag[2*slot_input +: 2];
       stage1_address <= slot_address;
       stage1_stale <= 1'b0;
     end
@@ -167,12 +178,12 @@ module sfr_route (
   // READ PIPELINE
   reg [2:0]  stage2_op;
   reg [1:0]  stage2_input;
-  reg        stage2_tag;
+  reg [1:0]  stage2_tag;
   reg [7:0]  stage2_address;
   reg        stage2_stale;
   reg [2:0]  stage3_op;
   reg [1:0]  stage3_input;
-  reg        stage3_tag;
+  reg [1:0]  stage3_tag;
   reg [7:0]  stage3_address;
   reg        stage3_stale;
 
@@ -193,13 +204,13 @@ module sfr_route (
     if (!rst_core_n) begin
       stage2_op <= OP_NONE;
       stage2_input <= 2'd0;
-      stage2_tag <= 1'b0;
+      stage2_tag <= 2'd0;
       stage2_address <= 8'd0;
       stage2_stale <= 1'b0;
       stage2_read <= 1'b0;
       stage3_op <= OP_NONE;
       stage3_input <= 2'd0;
-      stage3_tag <= 1'b0;
+      stage3_tag <= 2'd0;
       stage3_address <= 8'd0;
       stage3_stale <= 1'b0;
     end else begin
@@ -263,7 +274,7 @@ module sfr_route (
 
   reg [2:0] stage4_op;
   reg [1:0] stage4_input;
-  reg       stage4_tag;
+  reg [1:0] stage4_tag;
   reg [7:0] stage4_address;
   reg       stage4_stale;
   reg [7:0] entry;
@@ -274,7 +285,7 @@ module sfr_route (
     if (!rst_core_n) begin
       stage4_op <= OP_NONE;
       stage4_input <= 2'd0;
-      stage4_tag <= 1'b0;
+      stage4_tag <= 2'd0;
       stage4_address <= 8'd0;
       stage4_stale <= 1'b0;
       entry <= 8'd0;
@@ -333,7 +344,7 @@ module sfr_route (
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       result_valid <= 4'd0;
-      result_tag <= 1'b0;
+      result_tag <= 2'd0;
       result_ok <= 1'b0;
       result_port <= 2'd0;
       for (k = 0; k < 4; k = k + 1) begin
@@ -386,7 +397,9 @@ module sfr_route (
       if (scrub_go) begin
         scrub_address <= scrub_address + 8'd1;
       end
-      if (writeback_go) begin
+      if (hold) begin
+        writeback_pending <= 1'b0;
+      end else if (writeback_go) begin
         writeback_pending <= 1'b0;
       end else if (spi_write_go && (access_address == writeback_address)) begin
         writeback_pending <= 1'b0;
