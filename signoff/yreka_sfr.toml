@@ -12,12 +12,26 @@ gds = "build/final/yreka_sfr.gds"
 # The chip top without the scan-enable qualifier: the scan_pulse run must fail on it
 [[fault]]
 patch = "tests/faults/scan_en_ungated.patch"
-fails = "bench:run/test=scan_pulse"
+fails = "bench:run/test=scan_pulse,quarantine_status"
 
 # STATUS[11] stuck at 0
 [[fault]]
 patch = "tests/faults/status_quarantine_zero.patch"
-fails = "bench:run/test=quarantine_status"
+fails = "bench:run/test=scan_pulse,quarantine_status"
+
+# The RTL's receive, routing, SPI and BIST_DROPS mends, each taken back alone
+[[fault]]
+patch = "tests/faults/rx_drop_late.patch"
+fails = "bench:run/test=drop_credit,runt_route,bist_drops"
+[[fault]]
+patch = "tests/faults/lookup_tag_one_bit.patch"
+fails = "bench:run/test=drop_credit,runt_route,bist_drops"
+[[fault]]
+patch = "tests/faults/bist_drop_phase.patch"
+fails = "bench:run/test=drop_credit,runt_route,bist_drops"
+[[fault]]
+patch = "tests/faults/spi_release_on_reset.patch"
+fails = "bench:run/test=spi_reset_frame,scrub_bist,table_reset"
 
 # VIEWS
 # The pad ring needs the I/O and bond pad abstracts besides the core cells
@@ -84,7 +98,14 @@ scheme = "other"
 from = ["rst_n_i"]
 to = ["u_core.u_spi.bit_count", "u_core.u_spi.request", "u_core.u_spi.miso_shift", "u_core.u_spi.read_loaded"]
 modes = ["func", "bist"]
-reason = "the SPI shift logic is reset straight from the pad, and by CS_N high, because spi_sck is stopped while either holds it"
+reason = "rst_n_i resets the SPI shift logic straight from the pad at any time, and the logic leaves that reset only when CS_N falls after the core has seen CS_N high, while spi_sck is stopped, so a running SCK never meets the release"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clkrst.spi_deselect_seen"]
+to = ["u_core.u_spi.bit_count", "u_core.u_spi.miso_shift", "u_core.u_spi.read_loaded", "u_core.u_spi.request", "u_core.u_spi.u_ack_sync.stage1", "u_core.u_spi.u_ack_sync.stage2"]
+modes = ["func", "bist"]
+reason = "the flag that lets the SPI logic leave reset after rst_n_i rises at most two core cycles after CS_N falls, and the first SCK edge comes 50 ns after CS_N falls, so the release it gives meets a stopped spi_sck"
 
 [[crossing]]
 scheme = "reset"
@@ -117,6 +138,12 @@ reason = "shifted in before the request rises, and taken by the core only once i
 scheme = "qualified"
 from = ["u_core.u_spi.read_data"]
 reason = "held from before the acknowledge rises until the request falls, and loaded into the MISO shift register only with the synchronized acknowledge set"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n_i"]
+to = ["u_core.u_clkrst.u_spi_cs_sync.stage1"]
+reason = "CS_N into clk_core through the two-flop u_spi_cs_sync, whose output sets the flag that lets the SPI logic leave reset after rst_n_i"
 
 [[crossing]]
 scheme = "other"
