@@ -19,7 +19,10 @@ plan, the 111 MHz speed grade, and their results are those of run S11 and of
 the project's checks on the same layout. The rows M1 to M6 are the review of
 the release 1.4 plan, spare cells and a metal-only change, and their results
 are those of run Q1, the sign-off of the layout with spare cells and of the
-change on a clean checkout, with the project's checks on both layouts.
+change on a clean checkout, with the project's checks on both layouts. The rows N1 to N6
+are defects that a simulation of the chip from its pins found after release
+1.4. Release 1.5 mends them in the RTL, and their results are those of run
+S13, the release sign-off of both new layouts.
 
 .. list-table::
    :header-rows: 1
@@ -411,3 +414,63 @@ change on a clean checkout, with the project's checks on both layouts.
      - sign-off equiv on the change (result: passed on the second trial and
        in Q1)
 
+   * - release 1.5 finding N1
+     - A packet dropped at its first word (no route, quarantine, no bucket)
+       with its N-chars back to back: the N-char taken in the cycle of the
+       drop was counted as held, could complete a word into the buffer, or
+       wrote a 5-N-char packet's end word into another packet's page. Credit
+       was lost for good, the held count went below zero, or a page was
+       handed out twice.
+     - high
+     - The receive unit drops the N-char that meets the drop with the packet.
+     - bench run drop_credit, and the fault that takes the mend back (result:
+       passed in S13; the fault failed the run)
+   * - release 1.5 finding N2
+     - One-data-N-char runts back to back start a packet every 4 core cycles
+       and a lookup answers in up to 6, so a runt's answer with a one-bit tag
+       was taken by the next packet, which left on the runt's port.
+     - high
+     - A two-bit lookup tag that steps at each packet. An answer comes at most
+       two packet starts after its lookup, so it is told apart from the next
+       three.
+     - bench run runt_route, and the fault with a one-bit tag (result: passed
+       in S13; the fault failed the run)
+   * - release 1.5 finding N3
+     - rst_n_i low for a few SCK periods in the middle of a frame with CS_N
+       held low: the SPI logic left reset when rst_n_i rose, between two SCK
+       edges, and took the frame's tail as a new access (RATE(0) written).
+     - high
+     - The SPI logic leaves reset only after the core has seen CS_N high, by
+       a flag behind a two-flop synchronizer, so its release always comes
+       with CS_N falling, while SCK is stopped.
+     - bench run spi_reset_frame, the fault that releases at rst_n_i, and
+       sign-off crossings (result: passed in S13; the fault failed the run)
+   * - release 1.5 finding N4
+     - BIST_DROPS counted fewer words than arrived: data N-chars with no end
+       marker after them put the word phase out of step, and a word that
+       started while another waited for the count slot was lost.
+     - medium
+     - The phase restarts at LINK_UP and LINK_DOWN as at an end marker, and a
+       counter holds the words that wait for the slot.
+     - bench run bist_drops, and the fault that restarts the phase at end
+       markers alone (result: passed in S13; the fault failed the run)
+   * - release 1.5 finding N5
+     - A scrub write-back pending when BIST starts was written after BIST over
+       the all-zero row, so one entry routed by its old port set while every
+       other read invalid.
+     - medium
+     - The route unit drops the write-back when BIST holds it.
+     - bench run scrub_bist checks the outcome but passes on the earlier RTL
+       too, since the pins cannot start BIST inside the scrubber's window
+       (result: passed in S13; the mend rests on review)
+   * - release 1.5 finding N6
+     - The table macro's controls were reset by rst_n_i at once, so a reset
+       inside the macro's setup window before a write edge made that write
+       undefined, possibly on another row.
+     - medium
+     - The controls take no reset and follow the slot choice, which a
+       slot-enable register idles from the next edge in reset. rst_n_i then
+       changes them only at clock edges; a flop's own setup window stays.
+     - bench run table_reset checks the outcome but passes on the earlier RTL
+       too, since the race does not exist in a zero-delay simulation (result:
+       passed in S13; the mend rests on review and equivalence)

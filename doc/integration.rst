@@ -544,10 +544,8 @@ Hand-off views
 --------------
 
 The Makefile builds these views of ``yreka_sfr`` (target ``views``) from the
-hand-off layout of release 1.4, the STATUS[11] change on the layout with spare
-cells (``build/quarantine_status/final``), into ``build/views``. The views of
-the earlier hand-off, release 1.2's ECO layout (``build/scan_gate/final``),
-are built by ``make views-release-1.2`` into ``build/views_release_1.2``.
+100 MHz layout of release 1.5 (``build/final``) into ``build/views``, and the
+111 MHz grade's from ``build/grade_111mhz/final`` into ``build/views_111mhz``.
 
 =============  ===================================================================
 view           content
@@ -596,8 +594,8 @@ as the 600 ns of the 100 MHz part.
 Spare cells and later changes
 -----------------------------
 
-From release 1.4 the 100 MHz layout keeps 51 clusters of spare cells on a
-250 um grid (the yreka-sfr plan, section Release 1.4), so that a late logic
+The 100 MHz layout keeps 51 clusters of spare cells on a 250 um grid (the
+yreka-sfr plan, section Release 1.4), so that a late logic
 change can be made in Metal1 to Metal4 and Via1 to Via3 alone. Each cluster,
 named ``spare_COLUMN_ROW``, holds four nand2, four nor2, two nand3, two nor3,
 two inv, two buf_4, one each of and2, or2, xor2, mux2, a21oi and o21ai, four
@@ -607,7 +605,8 @@ don't-touch. The spare flops are on the scan chains and on the clock tree
 already, with D tied low and RESET_B tied high.
 
 A later change follows the STATUS[11] change of release 1.4
-(``eco/quarantine_status.tcl``):
+(``eco/quarantine_status.tcl``, which runs at commit ``0d03930`` on that
+release's base):
 
 - Write the RTL change and a bench case as patches in ``eco/``, and show the
   case failing on the base's RTL and routed netlist before the change.
@@ -625,9 +624,8 @@ A later change follows the STATUS[11] change of release 1.4
   and resized, and compare the two GDS layer by layer
   (``eco/mask_compare.py``).
 
-After release 1.4 the clusters nearest the register unit have lost the gates
-that STATUS[11] took (twelve of spare_0_4's 22 gates). A spare
-flop put into service adds no clock sink and keeps full scan.
+In release 1.5 STATUS[11] is part of the RTL, so every cluster is whole. A
+spare flop put into service adds no clock sink and keeps full scan.
 
 Open items
 ----------

@@ -235,8 +235,7 @@ spi_sck_i                  100 ns at least       100 ns at least
 clk_core_i in scan test    40 ns (25 MHz)        40 ns (25 MHz)
 =========================  ====================  ====================
 
-Both grades have the same pinout and registers. The 111 MHz grade is built from
-release 1.2's RTL, so its STATUS[11] reads 0.
+Both grades have the same pinout, registers and behaviour.
 
 
 Link interface
@@ -718,7 +717,7 @@ Fields
   is the OR of QUARANTINE[14] of the four ports, so that one read gives the
   state of the health monitor. It follows the quarantine bits in the cycle of
   the read, as QUARANTINE[14] does. In release 1.2 and earlier, and on the
-  111 MHz grade, it reads 0.
+  111 MHz grade of releases 1.3 and 1.4, it reads 0.
 - CONTROL. Clearing bit p takes port p out of service (see Link state).
   Setting it puts the port back in service and sends RESTART.
 - BIST_CONTROL. A start is refused unless every port is out of service, no
@@ -822,9 +821,10 @@ cycles and the port logic within 8. The ports during a reset of the core:
   after power-up.
 
 An SPI frame that is under way while rst_n_i is low is lost, and the master must
-repeat it after spi_cs_n_i has been high for 100 ns. A frame that begins within
-4 core cycles after rst_n_i rises may report status 0x00. Its access is then not
-done.
+repeat it after spi_cs_n_i has been high for 100 ns. After rst_n_i the SPI logic
+stays in reset until the core has seen spi_cs_n_i high, so the rest of a cut
+frame is ignored. A frame that begins within 8 core cycles after rst_n_i rises
+may report status 0x00. Its access is then not done.
 
 
 Where requests meet

@@ -840,8 +840,8 @@ Release 1.3 adds a faster grade of the same chip, for missions whose lanes
 run faster. The core clock is 9 ns (111 MHz) and the port clock and the
 forwarded clock 18 ns (55.6 MHz). The grade keeps release 1.2's RTL, pinout,
 pad ring, outline and macro placement, and the same power grid with local
-additions where its current needs them. Release 1.2 stays the hand-off of the
-100 MHz part, and its layouts still rebuild byte for byte.
+additions where its current needs them. Release 1.2 stayed the hand-off of the
+100 MHz part.
 
 Period
 ~~~~~~
@@ -890,8 +890,8 @@ netlist at 9 ns included.
 Implementation
 ~~~~~~~~~~~~~~
 
-The grade is a new layout through the whole flow, from release 1.2's RTL, in a
-build folder of its own (``build/grade_111mhz``). Its files stand in
+The grade is a new layout through the whole flow, from the RTL (release 1.2's
+until release 1.5), in a build folder of its own (``build/grade_111mhz``). Its files stand in
 ``flow/grade_111mhz``:
 
 - ``settings.tcl`` is read after the settings of the 100 MHz part and holds the
@@ -913,8 +913,8 @@ build folder of its own (``build/grade_111mhz``). Its files stand in
   simulation, a functional run, fails if the gate's output leaves 0 after the
   first reset release.
 
-Release 1.1's scripts read the grade's files only through GRADE_SETTINGS, so
-that release 1.1 and the ECO layout of release 1.2 still rebuild byte for byte.
+The layout scripts read the grade's files only through GRADE_SETTINGS, so that
+the 100 MHz part's layout does not change with them.
 
 The grade changes the flow as follows:
 
@@ -965,8 +965,8 @@ Release 1.4: spare cells and a metal-only change
 
 Release 1.4 is a new layout of the 100 MHz part with spare cells under its
 metal, and a first metal-only change on it. Release 1.1, the release 1.2 ECO
-and the 111 MHz grade stay as they were released and still rebuild byte for
-byte. The change's layout becomes the 100 MHz hand-off once both are signed off.
+and the 111 MHz grade stayed as they were released. The change's layout was the
+100 MHz hand-off of release 1.4.
 
 Spare clusters
 ~~~~~~~~~~~~~~
@@ -1080,3 +1080,38 @@ change on the base's routed database with sign-off's parasitics, and
   joined net's old wire data is not intact, if a routed net gained or lost a
   shape above Metal4, on any router marker or wiring fault, and on an antenna
   violation left after joining a spare diode.
+
+
+Release 1.5: receive, routing and SPI mends in new layouts
+----------------------------------------------------------
+
+A simulation of the chip from its pins found six defects in the RTL that both
+parts share (design review, rows N1 to N6). Release 1.5 mends them in the RTL
+and lays out both parts again from it:
+
+- A packet dropped at its first word also drops the N-char that arrives in the
+  cycle of the drop (``sfr_port_rx``).
+- The lookup tag is two bits and steps at each packet, so a runt's late answer
+  is not taken by the packet after it (``sfr_port_rx``, ``sfr_route``).
+- After rst_n_i the SPI logic stays in reset until the core has seen CS_N high,
+  through a two-flop synchronizer and a flag in ``sfr_clkrst``. The flag rises
+  at most two core cycles after CS_N falls, 28 ns or more before the first SCK
+  edge at 10 ns, so the release still meets a stopped SCK.
+- The BIST_DROPS word phase restarts at LINK_UP and LINK_DOWN, and a counter
+  holds the words that wait for the port's count slot (``sfr_port_rx``).
+- A scrub write-back pending when BIST starts is dropped, and the table macro's
+  controls take no reset, so that rst_n_i changes them only at clock edges
+  (``sfr_route``).
+
+The RTL now carries the scan-enable qualifier of release 1.2 and STATUS[11] of
+release 1.4 itself, so both grades read STATUS[11]. The 100 MHz part is laid
+out by the flow of release 1.4's base, with its 51 spare clusters and its
+reset and scan-enable trees, in ``build/``; the grade by its own files in
+``build/grade_111mhz``. The CS_N synchronizer and the flag get bounds of their
+own in ``spi.sdc``: CS_N's input delay and one core period into the
+synchronizer, and one core period from the flag to the SPI flops' resets, each
+without a hold or removal check.
+
+Release 1.2's ECO and release 1.4's metal-only change are no longer built. Their
+scripts and patches stay in ``eco/``, with their make rules in ``tools/`` and
+their sign-off configurations in ``signoff/``, and run at commit ``0d03930``.
