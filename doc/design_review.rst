@@ -440,9 +440,9 @@ S13, the release sign-off of both new layouts.
        held low: the SPI logic left reset when rst_n_i rose, between two SCK
        edges, and took the frame's tail as a new access (RATE(0) written).
      - high
-     - The SPI logic leaves reset only after the core has seen CS_N high, by
-       a flag behind a two-flop synchronizer, so its release always comes
-       with CS_N falling, while SCK is stopped.
+     - The SPI logic leaves reset only after CS_N has been high, by a flag
+       that rst_n_i clears and CS_N high sets at its asynchronous pins, so its
+       release always comes with CS_N falling, while SCK is stopped.
      - bench run spi_reset_frame, the fault that releases at rst_n_i, and
        sign-off crossings (result: passed in S13; the fault failed the run)
    * - release 1.5 finding N4

@@ -822,9 +822,9 @@ cycles and the port logic within 8. The ports during a reset of the core:
 
 An SPI frame that is under way while rst_n_i is low is lost, and the master must
 repeat it after spi_cs_n_i has been high for 100 ns. After rst_n_i the SPI logic
-stays in reset until the core has seen spi_cs_n_i high, so the rest of a cut
-frame is ignored. A frame that begins within 8 core cycles after rst_n_i rises
-may report status 0x00. Its access is then not done.
+stays in reset until spi_cs_n_i has been high, so the rest of a cut frame is
+ignored. A frame that begins within 4 core cycles after rst_n_i rises may
+report status 0x00. Its access is then not done.
 
 
 Where requests meet

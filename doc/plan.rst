@@ -1093,10 +1093,13 @@ and lays out both parts again from it:
   cycle of the drop (``sfr_port_rx``).
 - The lookup tag is two bits and steps at each packet, so a runt's late answer
   is not taken by the packet after it (``sfr_port_rx``, ``sfr_route``).
-- After rst_n_i the SPI logic stays in reset until the core has seen CS_N high,
-  through a two-flop synchronizer and a flag in ``sfr_clkrst``. The flag rises
-  at most two core cycles after CS_N falls, 28 ns or more before the first SCK
-  edge at 10 ns, so the release still meets a stopped SCK.
+- After rst_n_i the SPI logic stays in reset until CS_N has been high. A flag
+  in ``sfr_clkrst`` (u_spi_release, sg13g2_sdfbbp_1, whose Q feeds its D) is
+  cleared by rst_n_i and set by CS_N high at its asynchronous pins, so the SPI
+  logic still leaves reset only as CS_N falls, while SCK is stopped, and no
+  signal crosses into or out of clk_core. Test mode holds the set off. The
+  flag is not on a scan chain: in test mode the SPI reset mux passes rst_n_i
+  alone, so the flag's output reaches nothing there.
 - The BIST_DROPS word phase restarts at LINK_UP and LINK_DOWN, and a counter
   holds the words that wait for the port's count slot (``sfr_port_rx``).
 - A scrub write-back pending when BIST starts is dropped, and the table macro's
@@ -1107,10 +1110,8 @@ The RTL now carries the scan-enable qualifier of release 1.2 and STATUS[11] of
 release 1.4 itself, so both grades read STATUS[11]. The 100 MHz part is laid
 out by the flow of release 1.4's base, with its 51 spare clusters and its
 reset and scan-enable trees, in ``build/``; the grade by its own files in
-``build/grade_111mhz``. The CS_N synchronizer and the flag get bounds of their
-own in ``spi.sdc``: CS_N's input delay and one core period into the
-synchronizer, and one core period from the flag to the SPI flops' resets, each
-without a hold or removal check.
+``build/grade_111mhz``. The flag's set is timed against spi_sck like the SPI
+resets that CS_N drives, and its clear with rst_n_i's bound.
 
 Release 1.2's ECO and release 1.4's metal-only change are no longer built. Their
 scripts and patches stay in ``eco/``, with their make rules in ``tools/`` and

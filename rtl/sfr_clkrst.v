@@ -85,27 +85,26 @@ module sfr_clkrst (
     .clk(clk_spi)
   );
 
-  // The SPI domain is held in reset between frames, while spi_sck is stopped. After a core reset it stays in
-  // reset until CS_N has been seen high, so that the rest of a frame cut by rst_n_i is ignored. The flag can
-  // rise up to two core cycles after CS_N falls, which leaves 28 ns or more before SCK edge 0.
-  wire spi_cs_n_core;
-  reg  spi_deselect_seen;        // CS_N high since the core reset
+  // The SPI domain is held in reset between frames, while spi_sck is stopped. rst_n_i clears the release flag and
+  // CS_N high sets it, so after rst_n_i the SPI logic waits for the next frame and ignores the rest of one that the
+  // reset cut. Both act on the flag's asynchronous pins, and its clock only holds it, since Q feeds D. In test mode
+  // the set is held off, so that CS_N reaches no flop pin there.
+  wire spi_deselect_seen;        // CS_N high since rst_n_i
+  wire spi_deselect_n;
   wire spi_frame_rst_n;
 
-  sfr_sync u_spi_cs_sync (
-    .clk(clk_core),
-    .rst_n(rst_core_n),
-    .d(spi_cs_n),
-    .q(spi_cs_n_core)
-  );
+  assign spi_deselect_n = ~(spi_cs_n & ~test_mode);
 
-  always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      spi_deselect_seen <= 1'b0;
-    end else if (spi_cs_n_core) begin
-      spi_deselect_seen <= 1'b1;
-    end
-  end
+  sg13g2_sdfbbp_1 u_spi_release (
+    .CLK(clk_spi),
+    .D(spi_deselect_seen),
+    .SCD(1'b0),
+    .SCE(1'b0),
+    .SET_B(spi_deselect_n),
+    .RESET_B(rst_n),
+    .Q(spi_deselect_seen),
+    .Q_N()
+  );
 
   assign spi_frame_rst_n = rst_n & spi_deselect_seen & ~spi_cs_n;
 

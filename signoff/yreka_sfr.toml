@@ -96,16 +96,9 @@ to_ns = "window_end_ns"
 [[crossing]]
 scheme = "other"
 from = ["rst_n_i"]
-to = ["u_core.u_spi.bit_count", "u_core.u_spi.request", "u_core.u_spi.miso_shift", "u_core.u_spi.read_loaded"]
+to = ["u_core.u_spi.bit_count", "u_core.u_spi.request", "u_core.u_spi.miso_shift", "u_core.u_spi.read_loaded", "u_core.u_clkrst.u_spi_release"]
 modes = ["func", "bist"]
-reason = "rst_n_i resets the SPI shift logic straight from the pad at any time, and the logic leaves that reset only when CS_N falls after the core has seen CS_N high, while spi_sck is stopped, so a running SCK never meets the release"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_clkrst.spi_deselect_seen"]
-to = ["u_core.u_spi.bit_count", "u_core.u_spi.miso_shift", "u_core.u_spi.read_loaded", "u_core.u_spi.request", "u_core.u_spi.u_ack_sync.stage1", "u_core.u_spi.u_ack_sync.stage2"]
-modes = ["func", "bist"]
-reason = "the flag that lets the SPI logic leave reset after rst_n_i rises at most two core cycles after CS_N falls, and the first SCK edge comes 50 ns after CS_N falls, so the release it gives meets a stopped spi_sck"
+reason = "rst_n_i resets the SPI shift logic and its release flag straight from the pad at any time; the flag is set again only by CS_N high, so the logic leaves that reset only when CS_N falls, while spi_sck is stopped, and a running SCK never meets the release"
 
 [[crossing]]
 scheme = "reset"
@@ -138,12 +131,6 @@ reason = "shifted in before the request rises, and taken by the core only once i
 scheme = "qualified"
 from = ["u_core.u_spi.read_data"]
 reason = "held from before the acknowledge rises until the request falls, and loaded into the MISO shift register only with the synchronized acknowledge set"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_cs_n_i"]
-to = ["u_core.u_clkrst.u_spi_cs_sync.stage1"]
-reason = "CS_N into clk_core through the two-flop u_spi_cs_sync, whose output sets the flag that lets the SPI logic leave reset after rst_n_i"
 
 [[crossing]]
 scheme = "other"

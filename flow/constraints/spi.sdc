@@ -41,18 +41,3 @@ set spi_shift [get_cells {u_core.u_spi.miso_shift*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_read_data -to $spi_shift
 set_false_path -hold -from $core_read_data -to $spi_shift
 
-# CS_N INTO THE CORE
-# After a reset the SPI logic stays in reset until the core has seen CS_N high, through a two-flop
-# synchronizer. The bound counts from the SCK edge of CS_N's input delay, so it is that delay and one
-# core period, and the hold check means nothing between a port timed against spi_sck and clk_core.
-set core_cs_sync [get_cells {u_core.u_clkrst.u_spi_cs_sync.stage1$*}]
-set_max_delay [expr { 45 + $crossing_bound }] -ignore_clock_latency -from [get_ports spi_cs_n_i] -to $core_cs_sync
-set_false_path -hold -from [get_ports spi_cs_n_i] -to $core_cs_sync
-
-# RELEASE FLAG INTO THE SPI RESETS
-# The flag rises at most two core cycles after CS_N falls, and the first SCK edge comes 50 ns after CS_N
-# falls, so the SPI flops leave reset while spi_sck is stopped and no recovery or removal check against
-# it applies. The bound keeps the flag's wire within one core period.
-set spi_release_flag [get_cells {u_core.u_clkrst.spi_deselect_seen$*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $spi_release_flag -to [get_clocks spi_sck]
-set_false_path -hold -from $spi_release_flag -to [get_clocks spi_sck]
