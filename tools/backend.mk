@@ -71,7 +71,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb $(BUILD)/final/sealring.gds
 # its own, because with several corners loaded the fast view takes the slow clock-to-output. The
 # typical view reads the nominal extraction.
 VIEWS ?= $(BUILD)/views
-VIEW_SOURCE ?= $(BUILD)/quarantine_status/final
+VIEW_SOURCE ?= $(BUILD)/final
 VIEW_MODES := func scan bist
 .PHONY: view-files
 view-files: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v \
