@@ -19,6 +19,8 @@ set clock_tree_skew 0.15                  ;# a quarter of the skew limit, the re
 set clock_tree_options {}                 ;# further options of the tree builder: none
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
+set clock_leaf_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_slew 0.18                  ;# ns at a macro clock pin, under the grade's 0.2 ns
 set port_clock_spread 0.5                 ;# boundary registers about their mean arrival
 
 # TIMING REPAIR
