@@ -36,7 +36,8 @@ $(eval $(call backend_stage,global_route,$(BUILD)/cts_hold/$(TOP).odb,global_rou
 $(eval $(call backend_stage,detail_route,$(BUILD)/global_route/$(TOP).odb,detail_route,slow))
 $(eval $(call backend_stage,eco,$(BUILD)/detail_route/$(TOP).odb,eco,slow))
 $(eval $(call backend_stage,eco_hold,$(BUILD)/eco/$(TOP).odb,eco,fast))
-$(eval $(call backend_stage,final,$(BUILD)/eco_hold/$(TOP).odb,final,slow))
+$(eval $(call backend_stage,clock_skew,$(BUILD)/eco_hold/$(TOP).odb,clock_skew,slow))
+$(eval $(call backend_stage,final,$(BUILD)/clock_skew/$(TOP).odb,final,slow))
 
 cts: $(BUILD)/cts_hold/$(TOP).odb
 route: $(BUILD)/detail_route/$(TOP).png
