@@ -25,3 +25,7 @@ endmodule
 `MACRO(RM_IHPSG13_1P_1024x32_c2_bm_bist, 10, 32)
 `MACRO(RM_IHPSG13_1P_1024x16_c2_bm_bist, 10, 16)
 `MACRO(RM_IHPSG13_1P_256x16_c2_bm_bist, 8, 16)
+
+(* blackbox *)
+module sg13g2_sdfbbp_1 (input CLK, input D, input SCD, input SCE, input SET_B, input RESET_B, output Q, output Q_N);
+endmodule
