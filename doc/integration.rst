@@ -8,8 +8,9 @@ the chip team and the board need from it. The pinout, timing and registers are
 specified in the yreka-sfr interface, and the floorplan and its derivation in
 the yreka-sfr plan.
 
-Figures below come from the whole sign-off run S9, on the hand-off layout of
-release 1.2, unless they are marked as estimates or name another source. The outline was fixed at RTL freeze.
+Figures below name the run that gave them. The hand-off figures come from run
+S14, the release sign-off of both parts of release 1.5. The outline was fixed at
+RTL freeze.
 
 
 Supplies
@@ -308,18 +309,19 @@ spi_sck_i is not used, and the asynchronous resets come straight from rst_n_i.
   outputs change no earlier than that edge and are valid within 30 ns of it.
 - The 16 scan outputs show the last flops of their chains for as long as
   test_mode_i is 1. The other outputs keep their functional values.
+- One flop is on no chain: the SPI release flag (u_spi_release), which
+  rst_n_i clears and CS_N high sets. In test mode the SPI reset mux passes
+  rst_n_i alone, so the flag's output reaches nothing there.
 
 Scan enable qualifier
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds one AND gate (u_scan_en_gate, sg13g2_and2_1) between the
+Release 1.2 added one AND gate (u_scan_en_gate, sg13g2_and2_1) between the
 scan_en pad and the scan-enable tree, with its other input on the test_mode
-pad's net. It sits at the west core edge beside the scan_en pad, at
-(362.88, 1326.78) um, and was added to release 1.1's routed layout as an ECO
-that moved no other cell and rerouted only its three nets. In scan mode it
-adds 0.06 to 0.14 ns to the scan_en_i paths, whose worst setup slack is
-14.7 ns at the slow corner and worst hold slack 0.35 ns at the fast corner
-(run S9). Scan patterns and their timing are otherwise unchanged.
+pad's net, as an ECO on release 1.1's routed layout. From release 1.5 the
+gate is part of the RTL. It sits at the west core edge beside the scan_en pad,
+at (422.88, 1323.00) um, and drives the root of the scan-enable tree. Scan
+patterns and their timing are otherwise unchanged.
 
 A production test can check the gate in functional mode: with test_mode_i at
 0, scan_en_i held high during traffic or BIST must change no output and no
@@ -329,30 +331,30 @@ to 150 cycles of scan_en_i high; release 1.1 fails it and release 1.2 passes.
 Chain i enters on link(i/4)_rxd_i[i%4] and leaves on link(i/4)_txd_o[i%4].
 Lengths and lockup latches below are from the scan stitch of the current
 layout. A lockup latch sits where a chain passes from one clock branch to the
-next and adds no shift cycle, so a full load or unload takes 713 shift cycles,
-28.5 us at 25 MHz. The order of the flops in each chain is that of the routed
+next and adds no shift cycle, so a full load or unload takes 721 shift cycles,
+28.8 us at 25 MHz. The order of the flops in each chain is that of the routed
 netlist among the hand-off views.
 
 =====  ==============  ========  ==============  ========  ======  ==============
 chain  scan in         pad       scan out        pad       flops   lockup latches
 =====  ==============  ========  ==============  ========  ======  ==============
-0      link0_rxd_i[0]  south 22  link0_txd_o[0]  south 3   713     0
-1      link0_rxd_i[1]  south 21  link0_txd_o[1]  south 4   712     2
-2      link0_rxd_i[2]  south 20  link0_txd_o[2]  south 5   712     2
-3      link0_rxd_i[3]  south 19  link0_txd_o[3]  south 6   712     2
-4      link1_rxd_i[0]  east 11   link1_txd_o[0]  east 14   713     2
-5      link1_rxd_i[1]  east 10   link1_txd_o[1]  east 15   712     2
-6      link1_rxd_i[2]  east 9    link1_txd_o[2]  east 16   712     1
-7      link1_rxd_i[3]  east 8    link1_txd_o[3]  east 17   712     0
-8      link2_rxd_i[0]  north 22  link2_txd_o[0]  north 3   713     2
-9      link2_rxd_i[1]  north 21  link2_txd_o[1]  north 4   712     2
-10     link2_rxd_i[2]  north 20  link2_txd_o[2]  north 5   712     3
-11     link2_rxd_i[3]  north 19  link2_txd_o[3]  north 6   712     1
-12     link3_rxd_i[0]  west 11   link3_txd_o[0]  west 14   713     1
-13     link3_rxd_i[1]  west 10   link3_txd_o[1]  west 15   712     2
-14     link3_rxd_i[2]  west 9    link3_txd_o[2]  west 16   712     4
-15     link3_rxd_i[3]  west 8    link3_txd_o[3]  west 17   712     2
-total                                                      11,396  28
+0      link0_rxd_i[0]  south 22  link0_txd_o[0]  south 3   721     2
+1      link0_rxd_i[1]  south 21  link0_txd_o[1]  south 4   721     1
+2      link0_rxd_i[2]  south 20  link0_txd_o[2]  south 5   721     2
+3      link0_rxd_i[3]  south 19  link0_txd_o[3]  south 6   720     1
+4      link1_rxd_i[0]  east 11   link1_txd_o[0]  east 14   721     1
+5      link1_rxd_i[1]  east 10   link1_txd_o[1]  east 15   721     2
+6      link1_rxd_i[2]  east 9    link1_txd_o[2]  east 16   721     2
+7      link1_rxd_i[3]  east 8    link1_txd_o[3]  east 17   720     2
+8      link2_rxd_i[0]  north 22  link2_txd_o[0]  north 3   721     2
+9      link2_rxd_i[1]  north 21  link2_txd_o[1]  north 4   721     1
+10     link2_rxd_i[2]  north 20  link2_txd_o[2]  north 5   721     3
+11     link2_rxd_i[3]  north 19  link2_txd_o[3]  north 6   720     2
+12     link3_rxd_i[0]  west 11   link3_txd_o[0]  west 14   721     0
+13     link3_rxd_i[1]  west 10   link3_txd_o[1]  west 15   721     1
+14     link3_rxd_i[2]  west 9    link3_txd_o[2]  west 16   721     3
+15     link3_rxd_i[3]  west 8    link3_txd_o[3]  west 17   720     2
+total                                                      11,532  27
 =====  ==============  ========  ==============  ========  ======  ==============
 
 Memory BIST
@@ -471,27 +473,22 @@ Sign-off figures
 ----------------
 
 The IR, electromigration and clock limits are those of the yreka-sfr plan
-(sections Power grid and Clock structure). The figures are those of the
-hand-off layout of release 1.4, the STATUS[11] change on the layout with spare
-cells, in run S12 (run Q1 gave the same layout and figures). The base signed
-off in the same runs gives the same figures, but for 2.633 ns of insertion and
-0.559 ns of skew.
+(sections Power grid and Clock structure). The figures are those of the 100 MHz
+layout of release 1.5 in run S14.
 
 =============================================  ================================  ==========
 figure                                         limit                             value
 =============================================  ================================  ==========
-setup slack, worst over modes and corners      0 ns or more                      +0.82 ns
-hold slack, worst over modes and corners       0 ns or more                      +0.046 ns
-clk_core insertion, clk_core_i to every sink   3.5 ns                            2.634 ns
-clk_core skew                                  0.6 ns                            0.560 ns
-power at the peak workload, typical corner     none                              114.0 mW
-static IR drop, VDD, at the workload           19.2 mV (1.6%)                    3.84 mV
-static IR drop, VSS, at the workload           19.2 mV (1.6%)                    3.27 mV
-static IR drop, VDD, at 1.25 times             24 mV (2%)                        4.80 mV
-static IR drop, VSS, at 1.25 times             24 mV (2%)                        4.09 mV
-worst supply EM share, VDD                     35% of the LEF's DC limit         73%
-worst supply EM share, VSS                     35% of the LEF's DC limit         78%
-DRC                                            0 violations                      0
+setup slack, worst over modes and corners      0 ns or more                      +0.541 ns
+hold slack, worst over modes and corners       0 ns or more                      +0.037 ns
+clk_core insertion, clk_core_i to every sink   3.5 ns                            2.627 ns
+clk_core skew                                  0.6 ns                            0.587 ns
+power at the peak workload, typical corner     none                              114.37 mW
+static IR drop, VDD, at 1.25 times             24 mV (2%)                        4.64 mV
+static IR drop, VSS, at 1.25 times             24 mV (2%)                        4.53 mV
+worst supply EM share, VDD                     35% of the LEF's DC limit         70%
+worst supply EM share, VSS                     35% of the LEF's DC limit         91%
+DRC                                            0 violations                      open
 LVS                                            netlists match                    match
 antenna                                        0 violations                      0
 =============================================  ================================  ==========
@@ -500,7 +497,10 @@ antenna                                        0 violations                     
 IR drop and electromigration
 ----------------------------
 
-From run S9 (commit ``6f5c399``), on release 1.2's ECO layout, at the peak workload's measuring window, typical corner; release 1.4's layouts, on the same grid, read at most 0.40% at 1.25 times and 73% and 78% of the EM budget in Q1. The
+The tables below are from run S9 (commit ``6f5c399``), on release 1.2's ECO layout, at the
+peak workload's measuring window, typical corner. Release 1.5's 100 MHz layout, on the same grid,
+reads 0.39% (VDD) and 0.38% (VSS) at 1.25 times and 70% and 91% of the EM budget in run S14, the
+91% on a Metal1 VSS rail east of bank 3 at (2358, 1384) um. The
 static drop is against ideal supplies at the five pads of each net, with the pads' own current
 left out. The worst share of each layer's EM budget (35% of the technology LEF's DC limit) comes
 from the project's EM script on sign-off's current files.
@@ -630,14 +630,17 @@ spare flop put into service adds no clock sink and keeps full scan.
 Open items
 ----------
 
-- The hand-off, release 1.4's STATUS[11] change, is signed off with the
-  release bars in run S12 together with its base and the 111 MHz grade, and
-  every one of the project's own checks passes on all three.
-- The worst hold slack of the hand-off is +0.046 ns, from port 1's tx_out
+- The 100 MHz part of release 1.5 is not signed off. In run S14 its gate
+  simulation failed one run of 24, where the bench's scan_pulse case compares
+  TABLE_ECC, a count that includes table rows the case never writes and that
+  a random start leaves undefined. The bench must define every row, and a
+  whole release run must follow. On its rebuilt GDS, LVS passed (S14P) and the
+  main DRC decks had not finished (S14D).
+- The worst hold slack of the 100 MHz part is +0.037 ns, from port 2's tx_out
   register to its boundary register at the fast corner. A later change near
-  it should be timed on sign-off's parasitics, as the STATUS[11] change was.
-- The kit's extra DRC rules are left out of a release sign-off at this size.
-  A sign-off drc run of their own on the hand-off's GDS (run D4) found no
-  marker outside the kit's pad cells.
+  it should be timed on sign-off's parasitics.
+- The kit's extra DRC rules are left out of a release sign-off at this size,
+  and have not run on the GDS of release 1.5. Runs D1, D2 and D4 found no
+  marker outside the kit's pad cells on the GDS of releases 1.2 to 1.4.
 - The I/O supply figure above is an estimate from C x V^2 x f, not a sign-off
   result.

@@ -1,14 +1,18 @@
 Release notes
 =============
 
-yreka-sfr is released as layouts of one RTL, pinout and outline. From release 1.4 the 100 MHz part
-is handed off as the STATUS[11] change on a layout with spare cells, and the 111 MHz grade has a
-layout of its own since release 1.3. Every run named below has its record in the table of runs
+yreka-sfr is released as layouts of one RTL, pinout and outline. From release 1.5 both parts are
+new layouts of RTL that carries the scan-enable qualifier, STATUS[11] and six defect mends; the
+100 MHz layout keeps its spare cells. Every run named below has its record in the table of runs
 (``runs/runs.rst``).
 
 =======  ============================================  ========================  ========================
 release  change                                        layout                    signed off in
 =======  ============================================  ========================  ========================
+1.5      six RTL defects mended (receive drops, runt   ``build/final``,          S14 (``3a3d40b``), the
+         routing, SPI after a reset, BIST_DROPS,       ``build/grade_``          grade with one project
+         scrub write-back, table controls); new        ``111mhz``                check open; the 100
+         layouts of both parts                                                   MHz part open
 1.4      a 100 MHz layout with spare cells (the        ``build/spares``,         Q1 (``6bc750d``), base
          base), and STATUS[11] made of its spare       ``build/quarantine_``     and change; S12
          gates by a metal-only change                  ``status``                (``c5cb3af``), whole
@@ -22,6 +26,66 @@ release  change                                        layout                   
 1.0      first layout to pass the release bars         no longer kept            S7 (``e03ccd1``)
 =======  ============================================  ========================  ========================
 
+Release 1.5: six RTL defects and new layouts
+--------------------------------------------
+
+A simulation of the chip from its pins found six defects in the RTL that both parts shared (the
+design review, rows N1 to N6; the yreka-sfr plan, section Release 1.5):
+
+- a packet dropped at its first word lost credit, drove the held count below zero, or wrote a
+  stray end word into another packet's page, when its next N-char met the drop;
+- a runt's late lookup answer routed the packet after it;
+- the tail of an SPI frame cut by rst_n_i was taken as a new access;
+- BIST_DROPS counted fewer words than arrived;
+- a scrub write-back pending when BIST started was written after it;
+- the routing table macro's controls changed at its pins when rst_n_i fell.
+
+Release 1.5 mends them in the RTL, which now also carries release 1.2's scan-enable qualifier and
+release 1.4's STATUS[11] itself, and lays out both parts again: the 100 MHz part in
+``build/final``, with the spare clusters and trees of release 1.4's base, and the 111 MHz grade in
+``build/grade_111mhz``. Both grades now read STATUS[11]. ``make views`` writes the 100 MHz views
+to ``build/views`` and the grade's to ``build/views_111mhz``.
+
+Runs S13 and S14
+~~~~~~~~~~~~~~~~
+
+Run S13, ``make signoff`` with the release bars on a clean checkout of commit ``89b454d``, gave
+SIGNOFF PASS for the 100 MHz part (31 checks passed, faults 6 of 6), but the project's clock check
+read 0.640 ns of skew at the slow corner against 0.6 ns, because bank 3's low macro took its clock
+ahead of every register. The run was stopped, and a routed clock-skew stage
+(``flow/clock_skew.tcl``) now delays a macro leaf that leads the registers. It put one trim buffer
+ahead of that macro's leaf buffer and left the grade's layout unchanged.
+
+Run S14 signed off both parts again with the release bars, one after the other, in a build of
+commit ``3a3d40b`` with an empty home folder: ``make signoff-100mhz``, ``make views`` and ``make
+signoff-grade``. Excerpts are in ``runs/s14_signoff.txt``, and the figures in ``runs/signoff.csv``.
+
+- The 100 MHz part: SIGNOFF FAIL with 28 checks passed (faults 6 of 6 and record 19 of 19
+  among them). DRC and LVS read a GDS that an earlier trial's merge, still running, had written
+  after the final database. On the GDS rebuilt from it, LVS passed and the density deck and four
+  of the kit's extra DRC tables found no marker (S14P); the main DRC decks had not finished (S14D). Gate simulation failed one run of 24, where the bench's scan_pulse case
+  compares TABLE_ECC, whose count includes table rows that the case never writes; from seed 3
+  of the final netlist those rows were undefined and the count had not saturated. The row in
+  ``signoff/pending`` holds it until the case defines every row. Every project check passed,
+  the clock tree among them with a skew of 0.587 ns.
+- The 111 MHz grade: SIGNOFF PASS with the release bars (31 checks passed), on a layout that is S13's clean rebuild byte for byte. Every project check passed but the clock tree's tapers: seven default-width stretches of clock nets above the leaf level run longer than a cell row, the longest 18.48 um, and ``signoff/pending`` lists them. Its VSS supply EM reads 92% of the budget, above the 90% at which the plan gives the grade local grid additions.
+
+
+=================================  ==================  ==================  ==================
+figure                             release 1.4         100 MHz part        111 MHz grade
+                                   hand-off (S12)      (S14)               (S14)
+=================================  ==================  ==================  ==================
+setup, func, slow corner           +0.822 ns           +0.541 ns           +0.121 ns
+setup, scan, slow corner           +6.185 ns           +6.078 ns           +3.180 ns
+hold, worst mode, fast corner      +0.046 ns           +0.037 ns           +0.047 ns
+core clock insertion, skew         2.634, 0.560 ns     2.627, 0.587 ns     2.594, 0.444 ns
+macro clock-pin slew, slow         0.147 ns            0.152 ns            0.131 ns
+synthesized cells                  33,752              36,092              36,314
+power, peak workload, typical      113.97 mW           114.37 mW           125.78 mW
+static IR at 1.25x, VDD and VSS    0.40%, 0.34%        0.39%, 0.38%        0.41%, 0.36%
+supply EM, VDD and VSS             73%, 78%            70%, 91%            83%, 92%
+=================================  ==================  ==================  ==================
+
 Release 1.4: spare cells and a metal-only change
 ------------------------------------------------
 
@@ -29,10 +93,10 @@ Release 1.4 is a new layout of the 100 MHz part, from release 1.2's RTL, with 51
 cells under its metal (the base, ``build/spares``, files in ``flow/spares``), and a first
 metal-only change on it: STATUS[11] reads 1 while any port has a source quarantined
 (``build/quarantine_status``, files in ``eco/``). The yreka-sfr plan gives the clusters, the
-reset and scan-enable trees and the change (section Release 1.4). The change's layout is the
-100 MHz hand-off, and ``make views`` writes its views to ``build/views``. Release 1.1, the
-release 1.2 ECO and the grade are unchanged, and ``make signoff`` compares release 1.1's and the
-ECO's rebuilt DEF with S11's digests.
+reset and scan-enable trees and the change (section Release 1.4). The change's layout was the
+100 MHz hand-off of release 1.4. Release 1.1, the release 1.2 ECO and the grade were unchanged,
+and release 1.4's ``make signoff`` compared release 1.1's and the ECO's rebuilt DEF with S11's
+digests. Its make rules run at commit ``0d03930``.
 
 Run Q1
 ~~~~~~
@@ -108,8 +172,8 @@ Release 1.3 adds the 111 MHz grade (core clock 9 ns, port clock 55.6 MHz) as a l
 own, built from release 1.2's RTL in ``build/grade_111mhz`` with its files in
 ``flow/grade_111mhz``. The yreka-sfr plan derives its period and budgets (section Release 1.3).
 Its GDS is ``build/grade_111mhz/final/yreka_sfr.gds``, and its views are in
-``build/views_111mhz``. The 100 MHz part is unchanged. Its hand-off is still release 1.2's ECO
-layout, and ``make`` rebuilds release 1.1's and the ECO's DEF byte for byte.
+``build/views_111mhz``. The 100 MHz part was unchanged, and its hand-off was release 1.2's ECO
+layout.
 
 .. image:: images/yreka_sfr_111mhz.png
    :width: 400
@@ -225,10 +289,10 @@ Closed since release 1.2
 Release 1.2: scan enable qualified by test mode
 -----------------------------------------------
 
-Release 1.2 is the hand-off of the 100 MHz part. It is release 1.1's routed layout with one AND
-gate that qualifies the scan_en pad by the test_mode pad, made as an ECO (``eco/``). The yreka-sfr
-plan gives the reason and the procedure (section Release 1.2). The hand-off GDS is
-``build/scan_gate/final/yreka_sfr.gds``, and ``make views`` writes its views to ``build/views``.
+Release 1.2 was the hand-off of the 100 MHz part until release 1.4. It is release 1.1's routed
+layout with one AND gate that qualifies the scan_en pad by the test_mode pad, made as an ECO
+(``eco/``, which runs at commit ``0d03930``). The yreka-sfr plan gives the reason and the
+procedure (section Release 1.2).
 
 Figures of the 100 MHz part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +397,7 @@ Release 1.1
 
 Release 1.1 was the first release with every project check passing, signed off in run S8 (commit
 ``ee2256d``) with the release bars: 30 checks passed and 4 had nothing to judge. Its layout
-rebuilds byte for byte and was signed off again in S9, S10 and S11. The changes from release 1.0:
+was rebuilt byte for byte and signed off again in S9, S10 and S11. The changes from release 1.0:
 
 - Clock gates near a TopMetal1 strap are moved out of the strap's column before global routing,
   which cleared the two long clock-pin tapers of release 1.0.
@@ -363,48 +427,29 @@ BIST simulation.
 Building and checking
 ---------------------
 
-``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench
-of the ECO's patched copy (``scan_pulse`` included), the flow through detailed placement, the
-early sign-off on the placed layout, the layout check (``flow/check_layout.tcl``) and the
-equivalence proof of the placed netlist against the RTL (``make equivalence``). It then does the
-same for the 111 MHz grade (``make grade-ci``): its flow through detailed placement, its early
-sign-off, the patched layout check and the proof of its placed netlist against the patched RTL.
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks, the 100
+MHz part's flow through detailed placement, the early sign-off on the placed layout, the layout
+check (``flow/check_layout.tcl``) and the equivalence proof of the placed netlist against the RTL
+(``make equivalence``). It then does the same for the 111 MHz grade (``make grade-ci``).
 
 =================================  ===============================================================
 target                             builds or runs
 =================================  ===============================================================
 ``make place``                     synthesis through detailed placement
 ``make model``                     the protocol models, outside CI
-``make signoff``                   every level to GDS, the ECO and the grade, the three sign-offs
-                                   and the project's checks of each layout, outside CI.
+``make signoff``                   both parts to GDS, their sign-offs, the project's checks of
+                                   each layout and the hand-off views, outside CI.
                                    ``SIGNOFF_FLAGS`` passes options such as ``--release``, and a
                                    run of its own with ``--record`` renews ``runs/signoff.csv``.
-``make signoff-base``,             each part alone, the first two in that order
-``make signoff-scan-gate``,
+``make signoff-100mhz``,           each part alone
 ``make signoff-grade``
-``make scan-gate-layout``          the ECO
 ``make grade-layout``              the grade
 ``make views``                     the views of both grades
-``make grade-picture``             the grade's layout picture
+``make picture``,                  the layout pictures of both parts
+``make grade-picture``
 ``make checks``                    the project's checks alone
 ``make ir-maps``                   the drop pictures from the last sign-off
-``make scan-gate-picture``         ``doc/images/scan_gate.png``
 ``make prescale-proof``,           the mutant proofs and the scan-enable query
 ``make table-read-proof``,
 ``make scan-enable-query``
 =================================  ===============================================================
-
-The repository holds these folders:
-
-- ``rtl/``: the RTL, one module per file. ``yreka_sfr.v`` is the chip top with its pads.
-- ``tb/``: the self-checking testbench. ``tests/cases/`` holds its own inputs and
-  ``tests/faults/`` the sign-off's planted faults.
-- ``model/``: the protocol models and the packet-level reference model.
-- ``flow/``: layout scripts by stage, settings and constraints (``flow/constraints/``), and the
-  111 MHz grade's settings, clock procedures and constraints (``flow/grade_111mhz/``).
-- ``tools/``: everything that names the team's tools, with versions.
-- ``eco/``: the release 1.2 ECO, its patches of the RTL, bench and layout check, and its script.
-- ``signoff/``: the sign-off configurations, the locked limits and the open items.
-- ``doc/``: the specification (``plan.rst``), interface, design review, integration notes and
-  these release notes.
-- ``runs/``: the table of runs and the records of runs that decided something.

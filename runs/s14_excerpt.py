@@ -1,4 +1,4 @@
-"""Writes runs/s13_signoff.txt from the log of run S13: python3 runs/s13_excerpt.py LOG OUT.
+"""Writes runs/s14_signoff.txt from the log of run S14: python3 runs/s14_excerpt.py LOG OUT.
 
 Keeps sign-off's summary lines and the project checks' result lines of the two parts, and adds per
 part the count of memory BIST passes and the worst clock-tree lines over modes and corners. It stops
@@ -18,20 +18,20 @@ if len(starts) != 2:
 bounds = [(starts[0], starts[1]), (starts[1], len(lines))]
 
 out = [
-    f"Run S13: {HEADER}",
-    "Written by runs/s13_excerpt.py from its log, in its order: the 100 MHz part, then the 111 MHz grade.",
+    f"Run S14: {HEADER}",
+    "Written by runs/s14_excerpt.py from its log, in its order: the 100 MHz part, then the 111 MHz grade.",
     "",
     "SIGN-OFF",
 ]
 summary = [line for line in lines
-           if re.match(r"^(PASS|FAIL)  (antenna|equiv|slack|frozen|drc|lvs|goals|faults|record) +\d+ of", line)
+           if re.match(r"^(PASS|FAIL)  (antenna|equiv|slack|frozen|gatesim|drc|lvs|goals|faults|record) +\d+ of", line)
            or (line.startswith("SIGNOFF ") and "PARTIAL" not in line)]
 if sum(1 for line in summary if line.startswith("SIGNOFF ")) != 2:
     sys.exit(f"{log_path}: not two sign-off verdicts")
 out += summary
 
 result = re.compile(r"^(scan shift: |reset outputs: |supply electromigration|static IR drop|layout check|"
-                    r"PASS scan enable gate|timed memory BIST, [A-Za-z0-9_]+: |"
+                    r"(PASS|FAIL) (scan enable gate|table macro|prescale)|timed memory BIST, [A-Za-z0-9_]+: |"
                     r"PASS  VDD: |PASS  VSS: )")
 for name, (first, last) in zip(["THE 100 MHZ PART", "THE GRADE"], bounds):
     part = lines[first:last]
@@ -49,6 +49,8 @@ for name, (first, last) in zip(["THE 100 MHZ PART", "THE GRADE"], bounds):
         if not found:
             sys.exit(f"{log_path}: {name}: no line '{prefix}'")
         out.append(max(found, key=lambda line: float(line.split()[field])))
+    failed = sorted(set(line for line in part if line.startswith("FAIL  ")))
+    out += failed
 
-out += [line for line in lines if line.startswith("=== S13 exit")]
+out += [line for line in lines if line.startswith("=== S14 ")]
 open(out_path, "w").write("\n".join(out) + "\n")
