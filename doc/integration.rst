@@ -488,7 +488,7 @@ static IR drop, VDD, at 1.25 times             24 mV (2%)                       
 static IR drop, VSS, at 1.25 times             24 mV (2%)                        4.53 mV
 worst supply EM share, VDD                     35% of the LEF's DC limit         70%
 worst supply EM share, VSS                     35% of the LEF's DC limit         91%
-DRC                                            0 violations                      open
+DRC                                            0 violations                      0
 LVS                                            netlists match                    match
 antenna                                        0 violations                      0
 =============================================  ================================  ==========
@@ -634,8 +634,8 @@ Open items
   simulation failed one run of 24, where the bench's scan_pulse case compares
   TABLE_ECC, a count that includes table rows the case never writes and that
   a random start leaves undefined. The bench must define every row, and a
-  whole release run must follow. On its rebuilt GDS, LVS passed (S14P) and the
-  main DRC decks had not finished (S14D).
+  whole release run must follow. On its rebuilt GDS, LVS (S14P) and DRC with
+  the kit's main decks (S14D) passed.
 - The worst hold slack of the 100 MHz part is +0.037 ns, from port 2's tx_out
   register to its boundary register at the fast corner. A later change near
   it should be timed on sign-off's parasitics.

@@ -63,7 +63,8 @@ signoff-grade``. Excerpts are in ``runs/s14_signoff.txt``, and the figures in ``
 - The 100 MHz part: SIGNOFF FAIL with 28 checks passed (faults 6 of 6 and record 19 of 19
   among them). DRC and LVS read a GDS that an earlier trial's merge, still running, had written
   after the final database. On the GDS rebuilt from it, LVS passed and the density deck and four
-  of the kit's extra DRC tables found no marker (S14P); the main DRC decks had not finished (S14D). Gate simulation failed one run of 24, where the bench's scan_pulse case
+  of the kit's extra DRC tables found no marker (S14P), and DRC with the main, wells and density
+  decks passed (S14D). Gate simulation failed one run of 24, where the bench's scan_pulse case
   compares TABLE_ECC, whose count includes table rows that the case never writes; from seed 3
   of the final netlist those rows were undefined and the count had not saturated. The row in
   ``signoff/pending`` holds it until the case defines every row. Every project check passed,
