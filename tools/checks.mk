@@ -13,7 +13,7 @@ CLOCK_CHECK_ENV ?=
 # The core period of the bench runs on the netlist
 CHECK_PERIOD ?= 10
 
-.PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist bist-timed layout-final
+.PHONY: checks scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist bist-timed layout-final route-bench
 
 checks: scan-shift reset-outputs clock-tree supply-em ir-drop bist-netlist bist-timed layout-final
 
@@ -30,6 +30,27 @@ CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CORNER_LIBS.slow_1p08V_125C := $(SLOW_LIBS)
 CORNER_LIBS.typ_1p20V_25C := $(TYP_LIBS)
 CORNER_LIBS.fast_1p32V_m40C := $(FAST_LIBS)
+
+# ROUTE UNIT AGAINST THE BIST HOLD
+# The route unit alone with the table macro's model. A scrub read or write-back that meets the
+# hold must not rewrite a row that BIST has cleared. ROUTE_RTL names another version of the unit,
+# and ROUTE_TAG_BITS=1 fits the earlier unit's one-bit lookup tags.
+ROUTE_RTL ?= rtl/sfr_route.v
+ROUTE_TAG_BITS ?= 2
+ROUTE_BENCH_FILES = tb/sfr_route_tb.sv $(ROUTE_RTL) rtl/sfr_sram_256x16.v rtl/sfr_secded_encode.v \
+	rtl/sfr_secded_check.v rtl/sfr_secded_correct.v rtl/sfr_clkgate.v
+
+route-bench:
+	@mkdir -p $(CHECKS_OUT)
+	@test -r $(ROUTE_RTL) || { echo "route bench: FAIL, cannot read $(ROUTE_RTL)"; exit 1; }
+	@echo "route bench on $(ROUTE_RTL)"
+	@$(SIMULATOR) $(SIM_FLAGS) -DROUTE_TAG_BITS=$(ROUTE_TAG_BITS) --top sfr_route_tb $(ROUTE_BENCH_FILES) \
+	  > $(CHECKS_OUT)/route_bench.log 2>&1; status=$$?; \
+	grep -m 4 "^BENCH ERROR" $(CHECKS_OUT)/route_bench.log; \
+	grep -E "^(wait [0-9]+:|hold offsets|  [a-z].*: [0-9]+$$|[0-9]+ errors|BENCH (PASS|FAIL)$$)|FAILED$$|error:" \
+	  $(CHECKS_OUT)/route_bench.log | head -40; \
+	test $$status = 0 && test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(CHECKS_OUT)/route_bench.log | tail -1)" = "BENCH PASS" \
+	  || { echo "route bench: FAIL, see $(CHECKS_OUT)/route_bench.log"; exit 1; }
 
 # SCAN SHIFT
 scan-shift:
