@@ -14,7 +14,7 @@ include tools/checks.mk
 include tools/grade.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench place early layout-check equivalence grade-ci
+ci: bench route-bench place early layout-check equivalence grade-ci
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench

@@ -1,0 +1,422 @@
+`timescale 1ns/1ps
+
+// The earlier route unit has one tag bit for each input (ROUTE_TAG_BITS=1)
+`ifndef ROUTE_TAG_BITS
+`define ROUTE_TAG_BITS 2
+`endif
+
+module sfr_route_tb;
+
+  localparam real PERIOD = 10.0;
+  localparam int  TAG_BITS = `ROUTE_TAG_BITS;
+  localparam int  ROWS = 256;
+  localparam int  SWEPT_ROW = 40;           // upset row whose scrub is swept against the hold
+  localparam int  EARLY_ROW = 9;            // upset row scrubbed well before BIST
+  localparam int  LATE_ROW = 170;           // upset row that BIST clears before the scrubber reaches it
+  localparam int  LOOKUP_ROW = 200;         // input i looks up row LOOKUP_ROW + i
+  localparam int  LATE_HOLD_EDGE = 120;     // the calibration run's hold, after the swept row is mended
+  localparam int  AFTER_CYCLES = 4 * ROWS + 64;
+  localparam int  SWEEP_BEFORE = 3;
+  localparam int  SWEEP_AFTER = 3;
+  localparam bit [2:0] OP_SCRUB = 3'd3;     // the scrubber's read in the route unit's pipeline
+
+  // PINS
+  logic                  clk_core = 1'b0;
+  logic                  rst_core_n = 1'b0;
+  logic [2:0]            slot = 3'd0;
+  logic                  hold = 1'b0;
+  logic [3:0]            lookup_request = 4'd0;
+  logic [31:0]           lookup_address = 32'd0;
+  logic [4*TAG_BITS-1:0] lookup_tag = '0;
+  wire  [3:0]            lookup_taken;
+  wire  [3:0]            result_valid;
+  wire  [TAG_BITS-1:0]   result_tag;
+  wire                   result_ok;
+  wire  [1:0]            result_port;
+  logic                  table_req = 1'b0;
+  logic [7:0]            table_addr = 8'd0;
+  wire                   table_done;
+  wire  [9:0]            table_rdata;
+  wire                   inject_table_done;
+  wire                   table_single;
+  wire                   table_double;
+  logic                  bist_en = 1'b0;
+  logic                  bist_men = 1'b0;
+  logic                  bist_wen = 1'b0;
+  logic                  bist_ren = 1'b0;
+  logic [7:0]            bist_addr = 8'd0;
+  logic [15:0]           bist_din = 16'd0;
+  wire  [15:0]           table_dout;
+
+  sfr_route dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .scan_en(1'b0),
+    .slot(slot[1:0]),
+    .hold(hold),
+    .lookup_request(lookup_request),
+    .lookup_address(lookup_address),
+    .lookup_tag(lookup_tag),
+    .lookup_taken(lookup_taken),
+    .result_valid(result_valid),
+    .result_tag(result_tag),
+    .result_ok(result_ok),
+    .result_port(result_port),
+    .healthy(4'hF),
+    .has_credit(4'hF),
+    .table_req(table_req),
+    .table_write(1'b0),
+    .table_addr(table_addr),
+    .table_wdata(4'd0),
+    .table_done(table_done),
+    .table_rdata(table_rdata),
+    .inject_table(2'b00),
+    .inject_table_done(inject_table_done),
+    .table_single(table_single),
+    .table_double(table_double),
+    .bist_en(bist_en),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_din(bist_din),
+    .table_dout(table_dout)
+  );
+
+  always #(PERIOD / 2) clk_core = ~clk_core;
+
+  // The core's slot counter
+  always @(posedge clk_core) slot <= slot + 3'd1;
+
+  // TABLE CODE
+  // Hamming positions 3, 5, 6, 7, 9, 10, 11 and 12 for data bits 0 to 7, overall parity on top,
+  // check bits stored inverted above the data
+  function automatic bit [15:0] table_row(input bit [7:0] data);
+    int  position [8] = '{3, 5, 6, 7, 9, 10, 11, 12};
+    bit [4:0] check = '0;
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 8; j++)
+        if (position[j][i])
+          check[i] ^= data[j];
+    check[4] = ^data ^ ^check[3:0];
+    return {3'b000, ~check, data};
+  endfunction
+
+  function automatic bit [3:0] port_set(input int row);
+    return 4'((row * 7 + 3) % 15 + 1);
+  endfunction
+
+  function automatic bit upset_row(input int row);
+    return row == SWEPT_ROW || row == EARLY_ROW || row == LATE_ROW;
+  endfunction
+
+  // BENCH STATE
+  typedef enum {FILL, SCRUB, BIST, AFTER, READBACK} phase_t;
+
+  int     errors = 0;
+  phase_t phase = FILL;
+  int     edge_count = 0;         // rising edges since the hold fell after the fill
+  int     flip_bit = 0;
+  int     read_edge;              // edge of the scrub read of SWEPT_ROW
+  int     write_edge;             // edge of its write-back
+  bit [15:0] write_data;
+  bit     early_mended;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
+  endtask
+
+  // One core cycle: inputs change 2 ns after the rising edge, as a flop's would
+  task automatic tick();
+    @(posedge clk_core);
+    #2;
+    edge_count++;
+  endtask
+
+  // MACRO PINS
+  // Sampled at the falling edge, so each line tells what the next rising edge does
+  always @(negedge clk_core) begin
+    if (!dut.u_ram_table.bist_en && dut.u_ram_table.men) begin
+      if (dut.u_ram_table.wen) begin
+        if (phase == SCRUB && int'(dut.u_ram_table.addr) == SWEPT_ROW && write_edge < 0) begin
+          write_edge = edge_count + 1;
+          write_data = dut.u_ram_table.din;
+        end
+        if (phase == SCRUB && int'(dut.u_ram_table.addr) == EARLY_ROW)
+          early_mended = (dut.u_ram_table.din == table_row({4'd0, port_set(EARLY_ROW)}));
+        if (phase == AFTER || phase == READBACK)
+          fail($sformatf("row %0d written with %04h after BIST, with no register write", dut.u_ram_table.addr,
+                         dut.u_ram_table.din));
+      end else if (dut.u_ram_table.ren && phase == SCRUB && int'(dut.u_ram_table.addr) == SWEPT_ROW
+                   && read_edge < 0) begin
+        read_edge = edge_count + 1;
+      end
+    end
+  end
+
+  // LOOKUP RESULTS BEFORE BIST
+  // Rows LOOKUP_ROW and up hold valid entries, so each result must name a port of the entry's set
+  bit [3:0] entry_ports;
+
+  always @(negedge clk_core) begin
+    if (phase == SCRUB && result_valid != 4'd0) begin
+      for (int i = 0; i < 4; i++) begin
+        entry_ports = port_set(LOOKUP_ROW + i);
+        if (result_valid[i] && (!result_ok || !entry_ports[result_port] || table_double))
+          fail($sformatf("lookup of row %0d before BIST: ok %b, port %0d, double %b, set %04b", LOOKUP_ROW + i,
+                         result_ok, result_port, table_double, entry_ports));
+      end
+    end
+  end
+
+  // BIST PORT
+  // The macro's own BIST inputs stand in for the March run while the hold is high, with the
+  // enables low for one cycle on each side of the BIST enable, as sfr_mbist drives them
+  task automatic bist_write_table(input bit clear);
+    tick();
+    bist_en = 1'b1;
+    for (int row = 0; row < ROWS; row++) begin
+      tick();
+      bist_men = 1'b1;
+      bist_wen = 1'b1;
+      bist_addr = 8'(row);
+      if (clear)
+        bist_din = 16'd0;
+      else if (upset_row(row))
+        bist_din = table_row({4'd0, port_set(row)}) ^ (16'd1 << flip_bit);
+      else
+        bist_din = table_row({4'd0, port_set(row)});
+    end
+    tick();
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    tick();
+    bist_en = 1'b0;
+    tick();
+  endtask
+
+  // Every row through the BIST port, one read in flight
+  task automatic bist_read_table(output int nonzero, output int first_row, output bit [15:0] first_data);
+    nonzero = 0;
+    first_row = -1;
+    first_data = 16'd0;
+    tick();
+    bist_en = 1'b1;
+    for (int row = 0; row <= ROWS; row++) begin
+      tick();
+      if (row > 0 && table_dout != 16'd0) begin
+        if (nonzero == 0) begin
+          first_row = row - 1;
+          first_data = table_dout;
+        end
+        nonzero++;
+      end
+      bist_men = (row < ROWS);
+      bist_ren = (row < ROWS);
+      bist_addr = 8'(row);
+    end
+    tick();
+    bist_en = 1'b0;
+    tick();
+  endtask
+
+  // LOOKUP AND TABLE READ AFTER BIST
+  task automatic refused_lookup(input int row);
+    int input_index = row % 4;
+    int waited = 0;
+    bit taken = 1'b0;
+    lookup_address[8 * input_index +: 8] = 8'(row);
+    lookup_request[input_index] = 1'b1;
+    while (!taken && waited < 16) begin
+      #1;
+      taken = lookup_taken[input_index];
+      tick();
+      waited++;
+    end
+    lookup_request[input_index] = 1'b0;
+    if (!taken) begin
+      fail($sformatf("lookup of row %0d after BIST not taken", row));
+      return;
+    end
+    waited = 0;
+    while (!result_valid[input_index] && waited < 16) begin
+      tick();
+      waited++;
+    end
+    if (!result_valid[input_index])
+      fail($sformatf("lookup of row %0d after BIST: no result", row));
+    else if (result_ok || !table_double)
+      fail($sformatf("lookup of row %0d after BIST: ok %b to port %0d, double %b, expected refused as uncorrectable",
+                     row, result_ok, result_port, table_double));
+  endtask
+
+  task automatic uncorrectable_read(input int row);
+    int waited = 0;
+    table_addr = 8'(row);
+    table_req = 1'b1;
+    tick();
+    table_req = 1'b0;
+    while (!table_done && waited < 16) begin
+      tick();
+      waited++;
+    end
+    if (!table_done)
+      fail($sformatf("TABLE_DATA read of row %0d after BIST not done", row));
+    else if (table_rdata[9:8] != 2'b10)
+      fail($sformatf("TABLE_DATA read of row %0d after BIST: %03h, expected the uncorrectable flag alone", row,
+                     table_rdata));
+  endtask
+
+  // ONE RUN
+  // hold_edge is the first rising edge that sees the hold high, counted from the end of the fill.
+  // Returns the pipeline state that the hold met.
+  task automatic run(input int hold_edge, input int busy_cycles, input int busy_edge, output string met);
+    int  nonzero;
+    int  first_row;
+    bit [15:0] first_data;
+    int  check_rows [6] = '{SWEPT_ROW, EARLY_ROW, LATE_ROW, 0, LOOKUP_ROW, ROWS - 1};
+
+    // reset and fill
+    phase = FILL;
+    read_edge = -1;
+    write_edge = -1;
+    early_mended = 1'b0;
+    lookup_request = 4'd0;
+    for (int i = 0; i < 4; i++)
+      lookup_address[8 * i +: 8] = 8'(LOOKUP_ROW + i);
+    hold = 1'b1;
+    rst_core_n = 1'b0;
+    tick();
+    tick();
+    rst_core_n = 1'b1;
+    bist_write_table(1'b0);
+
+    // scrub until the hold
+    hold = 1'b0;
+    phase = SCRUB;
+    edge_count = 0;
+    met = "nothing";
+    while (edge_count < hold_edge - 1) begin
+      tick();
+      if (busy_cycles > 0 && edge_count == busy_edge - 1)
+        lookup_request = 4'hF;
+      if (edge_count == busy_edge - 1 + busy_cycles)
+        lookup_request = 4'd0;
+    end
+    hold = 1'b1;
+    lookup_request = 4'd0;
+    #1;
+    if (dut.writeback_pending && upset_row(int'(dut.writeback_address)))
+      met = "write-back pending";
+    else if (dut.stage4_op == OP_SCRUB && upset_row(int'(dut.stage4_address)))
+      met = "scrub in stage 4";
+    else if (dut.stage3_op == OP_SCRUB && upset_row(int'(dut.stage3_address)))
+      met = "scrub in stage 3";
+    else if (dut.stage2_op == OP_SCRUB && dut.stage2_read && upset_row(int'(dut.stage2_address)))
+      met = "scrub in stage 2";
+
+    // BIST clears every row
+    phase = BIST;
+    bist_write_table(1'b1);
+    hold = 1'b0;
+    phase = AFTER;
+    repeat (AFTER_CYCLES)
+      tick();
+    foreach (check_rows[i])
+      refused_lookup(check_rows[i]);
+    uncorrectable_read(SWEPT_ROW);
+    repeat (8)
+      tick();
+
+    // every row still all zeros
+    phase = READBACK;
+    hold = 1'b1;
+    bist_read_table(nonzero, first_row, first_data);
+    hold = 1'b0;
+    if (nonzero > 0)
+      fail($sformatf("%0d rows not all zeros after BIST and %0d scrub passes, the first row %0d with %04h", nonzero,
+                     AFTER_CYCLES / ROWS, first_row, first_data));
+  endtask
+
+  // SWEEP
+  int    hits = 0;
+  int    offsets = 0;
+  int    hit_kinds [string];
+  string met;
+
+  initial begin : sweep
+    int busy_list [2];
+    int busy;
+    int reference;
+    int mended;
+    int errors_before;
+    string verdict;
+
+    busy_list = '{0, 6};
+    foreach (busy_list[v]) begin
+      busy = busy_list[v];
+
+      // calibration: the hold comes after the swept row is mended
+      flip_bit = 3 + v;
+      run(LATE_HOLD_EDGE, busy, 0, met);
+      if (read_edge < 0 || write_edge < 0) begin
+        fail($sformatf("wait %0d: no scrub read or write-back of row %0d before edge %0d", busy, SWEPT_ROW,
+                       LATE_HOLD_EDGE));
+        continue;
+      end
+      if (write_data != table_row({4'd0, port_set(SWEPT_ROW)}))
+        fail($sformatf("wait %0d: row %0d written back as %04h, expected %04h", busy, SWEPT_ROW, write_data,
+                       table_row({4'd0, port_set(SWEPT_ROW)})));
+      if (!early_mended)
+        fail($sformatf("wait %0d: row %0d not written back with its corrected entry", busy, EARLY_ROW));
+      reference = read_edge;
+      mended = write_edge;
+
+      // lookups in every slot from the edge after the read's result keep the write-back waiting
+      if (busy > 0) begin
+        run(LATE_HOLD_EDGE, busy, reference + 4, met);
+        if (read_edge != reference || write_edge != mended + busy)
+          fail($sformatf("wait %0d: read at edge %0d and write-back at %0d, expected %0d and %0d", busy, read_edge,
+                         write_edge, reference, mended + busy));
+        mended = mended + busy;
+      end
+      $display("wait %0d: scrub read of row %0d at edge %0d, write-back at edge %0d", busy, SWEPT_ROW, reference,
+               mended);
+
+      // The hold's first edge is swept from before the read to past the write-back. Every edge
+      // strictly between the two must find the entry in flight, which the probe names.
+      for (int offset = -SWEEP_BEFORE; offset <= mended - reference + SWEEP_AFTER; offset++) begin
+        errors_before = errors;
+        flip_bit = (offset + SWEEP_BEFORE + 5 * v) % 13;
+        run(reference + offset, busy, reference + 4, met);
+        offsets++;
+        if (met != "nothing") begin
+          hits++;
+          hit_kinds[met]++;
+        end
+        if ((met != "nothing") != (offset > 0 && reference + offset < mended))
+          fail($sformatf("wait %0d, hold %0d edges from the read: the hold met %s", busy, offset, met));
+        verdict = (errors == errors_before) ? "table clear after BIST" : "FAILED";
+        $display("wait %0d, hold from edge %0d after the read, bit %0d flipped: hold met %s, %s", busy, offset,
+                 flip_bit, met, verdict);
+      end
+    end
+
+    $display("hold offsets in the window: %0d of %0d", hits, offsets);
+    foreach (hit_kinds[kind])
+      $display("  %s: %0d", kind, hit_kinds[kind]);
+    if (hits == 0)
+      fail("no hold offset met a pending write-back or a scrub in stages 2 to 4");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $fatal(1, "sfr_route_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
