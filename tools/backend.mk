@@ -2,7 +2,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 KLAYOUT := klayout
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 BACKEND_INPUT ?= $(BUILD)/place/$(TOP).odb
-BACKEND_SCRIPTS := flow/settings.tcl flow/backend_settings.tcl flow/load_corners.tcl $(GRADE_SCRIPTS)
+BACKEND_SCRIPTS := flow/settings.tcl flow/backend_settings.tcl flow/load_corners.tcl flow/clock_tapers.tcl $(GRADE_SCRIPTS)
 CORNERS := slow fast
 VIEW_CORNERS := slow typ fast
 
