@@ -122,8 +122,11 @@ if { [llength $resized] } {
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental
-  detailed_route -output_drc $::env(OUT)/drc.rpt -or_seed $route_seed -verbose 1 -skip_antennas \
-    -bottom_routing_layer Metal1 -top_routing_layer $clock_trunk_layer
+  set route_options [list -output_drc $::env(OUT)/drc.rpt -or_seed $route_seed -verbose 1 -skip_antennas \
+    -bottom_routing_layer Metal1 -top_routing_layer $clock_trunk_layer]
+  detailed_route {*}$route_options
+  source flow/clock_tapers.tcl
+  repair_tapers $row_height $taper_rounds $route_options
   filler_placement $filler_cells
   global_connect
   read_slow_parasitics $::env(OUT)

@@ -11,6 +11,10 @@ set_propagated_clock [all_clocks]
 # LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set_net_routing -layers $signal_layers [lmap net [$block getNets] { expr { [$net isSpecial] ? [continue] : [$net getName] } }]
+if { [info exists clock_wide_layers] } {
+  set_net_routing -layers $clock_wide_layers \
+    [lmap net [$block getNets] { expr { [$net getNonDefaultRule] eq "NULL" ? [continue] : [$net getName] } }]
+}
 set trunk_nets {clock_root clock_spine_west clock_spine_east}
 set bridge_layers Metal2-Metal4
 set_net_routing -layers $clock_trunk_layer clock_root
@@ -152,54 +156,9 @@ for { set round 1 } { [llength $stray] > 0 && $round <= 2 } { incr round } {
 if { [llength $stray] > 0 } { error "signal nets on $clock_trunk_layer: $stray" }
 
 # CLOCK WIRE TAPERS
-# A clock net with a non-default rule should leave it only to reach a pin. Where the router ran a
-# default-width stretch longer than one cell row (up to 15 um in trial routes, beside crowded pins),
-# the net loses its wire and is routed again ahead of the others, for up to taper_rounds rounds.
-proc long_tapers { limit } {
-  set decoder [odb::dbWireDecoder]
-  set found {}
-  foreach net [$::block getNets] {
-    if { [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" } { continue }
-    $decoder begin [$net getWire]
-    set rule NULL
-    set previous ""
-    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-      if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
-        set rule NULL
-        set previous ""
-      } elseif { $op == $odb::dbWireDecoder_RULE } {
-        set rule [$decoder getRule]
-      } elseif { $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA } {
-        set previous ""
-      } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
-        set point [lrange [$decoder getPoint] 0 1]
-        if { $previous ne "" && $rule eq "NULL" } {
-          set length [expr { abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1]) }]
-          if { $length > $limit * $::dbu } { dict set found [$net getName] 1 }
-        }
-        set previous $point
-      }
-    }
-  }
-  return [dict keys $found]
-}
+source flow/clock_tapers.tcl
 set row_length [expr { double($row_height) / $dbu }]
-set tapered [long_tapers $row_length]
-set rerouted {}
-for { set round 1 } { [llength $tapered] > 0 && $round <= $taper_rounds } { incr round } {
-  puts "clock nets with default-width stretches over $row_length um: $tapered"
-  # Nets of earlier rounds go again with the new ones, since one can push another off its rule
-  set rerouted [lsort -unique [concat $rerouted $tapered]]
-  global_route -start_incremental
-  foreach name $rerouted { odb::dbWire_destroy [[$block findNet $name] getWire] }
-  global_route -end_incremental
-  # After the first round each round routes with a seed of its own, so that a stretch that one seed
-  # keeps is tried another way
-  set round_options [lreplace $route_options 1 1 [expr { $route_seed + $round - 1 }]]
-  detailed_route -output_drc $::env(OUT)/drc.rpt {*}$round_options -first_nets $rerouted
-  set tapered [long_tapers $row_length]
-}
-puts "clock nets with default-width stretches over $row_length um: [llength $tapered] left [join $tapered]"
+repair_tapers $row_length $taper_rounds [concat [list -output_drc $::env(OUT)/drc.rpt] $route_options]
 
 # CHECKPOINT
 write_db $::env(OUT)/$top.odb

@@ -104,6 +104,17 @@ for { set round 1 } { ($failing || $limits) && $round <= 2 } { incr round } {
   puts "slew, capacitance and fanout violations: $limits"
 }
 
+# CLOCK WIRE TAPERS
+# Ahead of the diodes, which the reroutes could make necessary again
+source flow/clock_tapers.tcl
+set row_length [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
+if { [llength [taper_stretches $row_length]] } {
+  repair_tapers $row_length $taper_rounds [list -output_drc $::env(OUT)/drc.rpt -or_seed $route_seed -verbose 1 \
+    -skip_antennas -bottom_routing_layer Metal1 -top_routing_layer $clock_trunk_layer]
+  read_corner_parasitics $::env(OUT)
+  report_slack "clock tapers"
+}
+
 # ANTENNA DIODES AT THE GATES
 # repair_antennas gives up on a few nets that the repairs above lengthened, where a small buffer drives
 # a hold buffer hundreds of microns away on Metal3. Each gate pin that check_antennas still reports

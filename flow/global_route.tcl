@@ -29,6 +29,10 @@ foreach { layer adjustment } $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_net_routing -layers $signal_layers [lmap net [$block getNets] { expr { [$net isSpecial] ? [continue] : [$net getName] } }]
+if { [info exists clock_wide_layers] } {
+  set_net_routing -layers $clock_wide_layers \
+    [lmap net [$block getNets] { expr { [$net getNonDefaultRule] eq "NULL" ? [continue] : [$net getName] } }]
+}
 set_net_routing -layers $clock_trunk_layer clock_root
 set_net_routing -layers $clock_branch_layer-$clock_trunk_layer {clock_spine_west clock_spine_east}
 

@@ -40,6 +40,10 @@ set clock_tree_options [list -sink_clustering_max_diameter $clock_leaf_span]
 set capture_distance 45.0                 ;# um
 
 # GLOBAL ROUTE
+# Clock nets above the leaves keep off Metal2. There the access vias of the pins below left no room for
+# a double-width wire, and the router ran stretches of up to 41 um at default width down the port
+# tree's west branch through four reroutes (L10).
+set clock_wide_layers Metal3-Metal5
 # The router's antenna check read the cumulative Metal4 ratio of a bank's BIST address net at 177
 # where sign-off's reads 247 (limit 200): it counts less of the lower metals at the macro pins. The
 # grade repairs from 30% below the LEF's ratios.
