@@ -117,6 +117,72 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
+# LANDING BRIDGES
+# A layout's settings may name pad landings on the east or west ring (landing_bridges, each a net,
+# a side and a y within the landing) to be carried on TopMetal2 to the nearest TopMetal1 strap of the
+# net. The grid tool ends the TopMetal2 straps that pass close to a landing on the last TopMetal1
+# strap before the ring, so a pad with no such strap near it feeds the mesh through the Metal1 rails.
+if { [info exists landing_bridges] } {
+  set top_metal2 [[$db getTech] findLayer TopMetal2]
+  set width [expr { round($strap_width * $dbu) }]
+  set core_west [$core xMin]
+  set core_east [$core xMax]
+
+  # The grid's own via where a strap crosses a strap
+  set strap_via ""
+  foreach via [$block getVias] {
+    set box [$via getBBox]
+    if { [[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
+         && [$box getDX] == $width && [$box getDY] == $width } { set strap_via $via }
+  }
+  if { $strap_via eq "" } { error "landing bridges: the grid has no $strap_width um strap via" }
+
+  foreach bridge $landing_bridges {
+    lassign $bridge net_name side y
+    if { $side ni {east west} } { error "landing bridges: side $side is neither east nor west" }
+    set east [expr { $side eq "east" }]
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } { error "landing bridges: no net $net_name" }
+    set y [expr { round($y * $dbu) }]
+    set landing ""
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [$box yMin] > $y || [$box yMax] < $y } { continue }
+        set layer [[$box getTechLayer] getName]
+        if { $layer eq "TopMetal2" && ($east ? [$box xMin] >= $core_east : [$box xMax] <= $core_west) } {
+          set landing $box
+        } elseif { $layer eq "TopMetal1" && [$box getDX] == $width
+                   && [$box xMin] > $core_west && [$box xMax] < $core_east } {
+          lappend straps $box
+        }
+      }
+    }
+    if { $landing eq "" || $straps eq "" } {
+      error "landing bridges: no $net_name landing on the $side ring and strap at y [expr { double($y) / $dbu }]"
+    }
+
+    # Nearest strap, and a bridge one ring width into the landing, over its TopVia2 array
+    set strap [lindex $straps 0]
+    foreach box $straps {
+      if { $east ? [$box xMin] > [$strap xMin] : [$box xMin] < [$strap xMin] } { set strap $box }
+    }
+    set middle [expr { ([$landing yMin] + [$landing yMax]) / 2 }]
+    set ring [expr { round($ring_width * $dbu) }]
+    if { $east } {
+      set span [list [$strap xMin] [expr { [$landing xMin] + $ring }]]
+    } else {
+      set span [list [expr { [$landing xMax] - $ring }] [$strap xMax]]
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire $top_metal2 [lindex $span 0] [expr { $middle - $width / 2 }] \
+      [lindex $span 1] [expr { $middle + $width / 2 }] STRIPE
+    odb::dbSBox_create $wire $strap_via [expr { ([$strap xMin] + [$strap xMax]) / 2 }] $middle STRIPE
+    puts [format "landing bridge: %s TopMetal2 x %.2f to %.2f at y %.3f" $net_name \
+      [expr { double([lindex $span 0]) / $dbu }] [expr { double([lindex $span 1]) / $dbu }] [expr { double($middle) / $dbu }]]
+  }
+}
+
 # CHECKPOINT
 write_db $::env(OUT)/$top.odb
 write_def $::env(OUT)/$top.def

@@ -19,6 +19,14 @@ set fixed_core_size 1995.84               ;# um
 set strap_companions {{1900.0 2280.0}}    ;# um, x ranges
 set strap_companion_offset 10.0           ;# um between the centres: 4 um between 6 um straps
 
+# The east VSS pad lands on the ring at y 1,406 to 1,419 um, where the grid tool ends the VSS
+# TopMetal2 straps from y 1,295.72 to 1,595.72 um on the last TopMetal1 strap (x 2,335.8 um), 26 um
+# short of the ring. The Metal1 rails of the east edge then carried 8.6 mA between the ring and the
+# mesh, and one at y 1,406.16 um 91 uA through a 0.28 um pin, 92% of the EM budget. A TopMetal2
+# bridge from that landing to the strap took VSS to 73% (E1), and to 80% with the grade's wide clock
+# nets on Metal3 to Metal5 (L12), whose worst piece lies 60 um north-west of the landing.
+set landing_bridges {{VSS east 1412.655}} ;# net, ring side, y within the landing (um)
+
 # SCAN
 # A flop whose Q_N drives nothing becomes the Q-only scan flop, 1.44 um narrower than sg13g2_sdfrbp_1
 # (63.5 against 68.9 um2). Synthesis still maps to flops with Q_N, whose Q-only kin have no scan twin
