@@ -71,16 +71,16 @@ yreka_sfr_111mhz,bench_cycles_per_word,8
 yreka_sfr_111mhz,bench_latency_cycles,36
 yreka_sfr_111mhz,bench_window_end_ns,90895.5
 yreka_sfr_111mhz,bench_window_start_ns,54895.5
-yreka_sfr_111mhz,cell_area_um2,1.07382e+06
+yreka_sfr_111mhz,cell_area_um2,1.07396e+06
 yreka_sfr_111mhz,core_area_um2,3.98338e+06
 yreka_sfr_111mhz,die_area_um2,7.40711e+06
-yreka_sfr_111mhz,excepted_endpoints,23248
+yreka_sfr_111mhz,excepted_endpoints,23244
 yreka_sfr_111mhz,exceptions,17
-yreka_sfr_111mhz,hold_slack_ns,0.046975
+yreka_sfr_111mhz,hold_slack_ns,0.05815
 yreka_sfr_111mhz,max_delays_ns,9
 yreka_sfr_111mhz,period_ns,9
-yreka_sfr_111mhz,power_mw,125.777
-yreka_sfr_111mhz,setup_slack_ns,0.120682
+yreka_sfr_111mhz,power_mw,125.682
+yreka_sfr_111mhz,setup_slack_ns,0.175476
 yreka_sfr_111mhz,synth_cells,36314
 yreka_sfr_111mhz,timed_endpoints,112323
-yreka_sfr_111mhz,wire_length_um,3.47489e+06
+yreka_sfr_111mhz,wire_length_um,3.47054e+06
