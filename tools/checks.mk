@@ -33,8 +33,9 @@ CORNER_LIBS.fast_1p32V_m40C := $(FAST_LIBS)
 
 # ROUTE UNIT AGAINST THE BIST HOLD
 # The route unit alone with the table macro's model. A scrub read or write-back that meets the
-# hold must not rewrite a row that BIST has cleared. ROUTE_RTL names another version of the unit,
-# and ROUTE_TAG_BITS=1 fits the earlier unit's one-bit lookup tags.
+# hold must not rewrite a row that BIST has cleared, and the macro's pins must not move between clock
+# edges when the core reset falls. ROUTE_RTL names another version of the unit, and ROUTE_TAG_BITS=1
+# fits the earlier unit's one-bit lookup tags.
 ROUTE_RTL ?= rtl/sfr_route.v
 ROUTE_TAG_BITS ?= 2
 ROUTE_BENCH_FILES = tb/sfr_route_tb.sv $(ROUTE_RTL) rtl/sfr_sram_256x16.v rtl/sfr_secded_encode.v \
@@ -47,7 +48,7 @@ route-bench:
 	@$(SIMULATOR) $(SIM_FLAGS) -DROUTE_TAG_BITS=$(ROUTE_TAG_BITS) --top sfr_route_tb $(ROUTE_BENCH_FILES) \
 	  > $(CHECKS_OUT)/route_bench.log 2>&1; status=$$?; \
 	grep -m 4 "^BENCH ERROR" $(CHECKS_OUT)/route_bench.log; \
-	grep -E "^(wait [0-9]+:|hold offsets|  [a-z].*: [0-9]+$$|[0-9]+ errors|BENCH (PASS|FAIL)$$)|FAILED$$|error:" \
+	grep -E "^(wait [0-9]+:|hold offsets|reset pulses|table macro pins|  [a-z].*: [0-9]+$$|[0-9]+ errors|BENCH (PASS|FAIL)$$)|FAILED$$|error:" \
 	  $(CHECKS_OUT)/route_bench.log | head -40; \
 	test $$status = 0 && test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(CHECKS_OUT)/route_bench.log | tail -1)" = "BENCH PASS" \
 	  || { echo "route bench: FAIL, see $(CHECKS_OUT)/route_bench.log"; exit 1; }
