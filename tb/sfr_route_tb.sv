@@ -18,6 +18,7 @@ module sfr_route_tb;
   localparam int  AFTER_CYCLES = 4 * ROWS + 64;
   localparam int  SWEEP_BEFORE = 3;
   localparam int  SWEEP_AFTER = 3;
+  localparam bit [2:0] OP_LOOKUP = 3'd1;
   localparam bit [2:0] OP_SCRUB = 3'd3;     // the scrubber's read in the route unit's pipeline
 
   // PINS
@@ -34,9 +35,12 @@ module sfr_route_tb;
   wire                   result_ok;
   wire  [1:0]            result_port;
   logic                  table_req = 1'b0;
+  logic                  table_write = 1'b0;
   logic [7:0]            table_addr = 8'd0;
+  logic [3:0]            table_wdata = 4'd0;
   wire                   table_done;
   wire  [9:0]            table_rdata;
+  logic [1:0]            inject_table = 2'b00;
   wire                   inject_table_done;
   wire                   table_single;
   wire                   table_double;
@@ -65,12 +69,12 @@ module sfr_route_tb;
     .healthy(4'hF),
     .has_credit(4'hF),
     .table_req(table_req),
-    .table_write(1'b0),
+    .table_write(table_write),
     .table_addr(table_addr),
-    .table_wdata(4'd0),
+    .table_wdata(table_wdata),
     .table_done(table_done),
     .table_rdata(table_rdata),
-    .inject_table(2'b00),
+    .inject_table(inject_table),
     .inject_table_done(inject_table_done),
     .table_single(table_single),
     .table_double(table_double),
@@ -111,7 +115,7 @@ module sfr_route_tb;
   endfunction
 
   // BENCH STATE
-  typedef enum {FILL, SCRUB, BIST, AFTER, READBACK} phase_t;
+  typedef enum {FILL, SCRUB, BIST, AFTER, READBACK, RESETS} phase_t;
 
   int     errors = 0;
   phase_t phase = FILL;
@@ -170,6 +174,48 @@ module sfr_route_tb;
       end
     end
   end
+
+  // MACRO PIN TIMING
+  // With zero delays a pin that a clock edge moves changes in that edge's time step, and one that
+  // moves at any other time was reached by the asynchronous core reset, inside the setup window of
+  // the access under way. The enables are gated by hold, which the bench drives 2 ns after an edge,
+  // so they are watched only in the reset phase, where hold stays low.
+  wire        pin_bist_en = dut.u_ram_table.u_sram.A_BIST_EN;
+  wire        pin_men = dut.u_ram_table.u_sram.A_MEN;
+  wire        pin_wen = dut.u_ram_table.u_sram.A_WEN;
+  wire        pin_ren = dut.u_ram_table.u_sram.A_REN;
+  wire [7:0]  pin_addr = dut.u_ram_table.u_sram.A_ADDR;
+  wire [15:0] pin_din = dut.u_ram_table.u_sram.A_DIN;
+  wire [15:0] pin_bm = dut.u_ram_table.u_sram.A_BM;
+
+  realtime rise_time = -1.0;
+  bit      watch_enables = 1'b0;
+  int      pin_changes = 0;
+  int      pin_faults = 0;
+  int      phase_pin_faults [phase_t];
+
+  always @(posedge clk_core)
+    rise_time = $realtime;
+
+  function automatic void pin_change(input string pins);
+    if (pin_bist_en !== 1'b0 || rise_time < 0.0)
+      return;
+    pin_changes++;
+    if ($realtime != rise_time) begin
+      pin_faults++;
+      phase_pin_faults[phase]++;
+      if (phase_pin_faults[phase] <= 5)
+        $display("BENCH ERROR at %0.3f ns: table macro %s changed %0.3f ns after the rising edge, in phase %s",
+                 $realtime, pins, $realtime - rise_time, phase.name());
+    end
+  endfunction
+
+  always @(pin_addr or pin_din or pin_bm)
+    pin_change("address or data");
+
+  always @(pin_men or pin_wen or pin_ren)
+    if (watch_enables)
+      pin_change("enables");
 
   // BIST PORT
   // The macro's own BIST inputs stand in for the March run while the hold is high, with the
@@ -267,6 +313,138 @@ module sfr_route_tb;
     else if (table_rdata[9:8] != 2'b10)
       fail($sformatf("TABLE_DATA read of row %0d after BIST: %03h, expected the uncorrectable flag alone", row,
                      table_rdata));
+  endtask
+
+  // RESET PULSES
+  // The core reset falls at several points of the period, in cycles whose edge has just put a
+  // register write, a scrub write-back, a lookup or a scrub read on the macro's pins, and stays low
+  // for a few cycles. Row INJECT_ROW takes a register write with a flipped bit, so the scrubber
+  // writes it back.
+  typedef enum {REGISTER_WRITE, WRITE_BACK, LOOKUP, SCRUB_READ} access_t;
+
+  function automatic string access_name(input access_t kind);
+    case (kind)
+      REGISTER_WRITE: return "register write";
+      WRITE_BACK: return "scrub write-back";
+      LOOKUP: return "lookup";
+      default: return "scrub read";
+    endcase
+  endfunction
+
+  localparam int  WRITE_ROW = 20;
+  localparam int  INJECT_ROW = 6;
+  localparam int  PULSE_CYCLES = 3;
+  localparam real PULSE_OFFSETS [6] = '{1.0, 3.0, 5.0, 7.0, 9.0, 9.5};
+
+  int pulses = 0;
+  int pulses_on_access = 0;
+  int pulses_on_write = 0;
+  int pulse_kinds [string];
+
+  task automatic register_write(input int row, input bit [3:0] data, input bit [1:0] flip);
+    tick();
+    table_req = 1'b1;
+    table_write = 1'b1;
+    table_addr = 8'(row);
+    table_wdata = data;
+    inject_table = flip;
+    tick();
+    table_req = 1'b0;
+    table_write = 1'b0;
+  endtask
+
+  // Waits for the first edge that puts the access on the pins, and returns offset ns after it
+  task automatic find_access(input access_t kind, input real offset, input int row, output bit found);
+    int waited = 0;
+    found = 1'b0;
+    while (!found && waited < 2 * ROWS + 64) begin
+      @(posedge clk_core);
+      #(offset);
+      waited++;
+      case (kind)
+        REGISTER_WRITE, WRITE_BACK: found = pin_men && pin_wen && int'(pin_addr) == row;
+        LOOKUP: found = pin_men && pin_ren && dut.stage1_op == OP_LOOKUP;
+        SCRUB_READ: found = pin_men && pin_ren && dut.stage1_op == OP_SCRUB;
+      endcase
+    end
+    if (!found)
+      fail($sformatf("no %s at the table macro within %0d cycles", access_name(kind), waited));
+  endtask
+
+  task automatic reset_pulse(input access_t kind, input real offset);
+    bit found;
+    case (kind)
+      REGISTER_WRITE: begin
+        register_write(WRITE_ROW + pulses % 8, 4'(pulses), 2'b00);
+        find_access(kind, offset, WRITE_ROW + pulses % 8, found);
+      end
+      WRITE_BACK: begin
+        register_write(INJECT_ROW, 4'(pulses), 2'b01);
+        find_access(REGISTER_WRITE, 0.5, INJECT_ROW, found);
+        inject_table = 2'b00;
+        if (found)
+          find_access(kind, offset, INJECT_ROW, found);
+      end
+      LOOKUP: begin
+        lookup_request = 4'hF;
+        find_access(kind, offset, 0, found);
+      end
+      SCRUB_READ:
+        find_access(kind, offset, 0, found);
+    endcase
+    if (!found)
+      return;
+
+    pulses++;
+    if (pin_men && (pin_wen || pin_ren))
+      pulses_on_access++;
+    if (pin_men && pin_wen)
+      pulses_on_write++;
+    pulse_kinds[access_name(kind)]++;
+    rst_core_n = 1'b0;
+    repeat (PULSE_CYCLES)
+      tick();
+    rst_core_n = 1'b1;
+    lookup_request = 4'd0;
+    repeat (4)
+      tick();
+  endtask
+
+  task automatic reset_pulses();
+    access_t kinds [4] = '{REGISTER_WRITE, WRITE_BACK, LOOKUP, SCRUB_READ};
+
+    phase = RESETS;
+    lookup_request = 4'd0;
+    for (int i = 0; i < 4; i++)
+      lookup_address[8 * i +: 8] = 8'(LOOKUP_ROW + i);
+    hold = 1'b1;
+    rst_core_n = 1'b0;
+    tick();
+    tick();
+    rst_core_n = 1'b1;
+    flip_bit = 0;
+    bist_write_table(1'b0);
+    hold = 1'b0;
+    tick();
+    watch_enables = 1'b1;
+
+    foreach (kinds[k])
+      foreach (PULSE_OFFSETS[i])
+        reset_pulse(kinds[k], PULSE_OFFSETS[i]);
+
+    watch_enables = 1'b0;
+    $display("reset pulses: %0d, %0d in a cycle with the macro enabled, %0d of them writes", pulses, pulses_on_access,
+             pulses_on_write);
+    foreach (pulse_kinds[kind])
+      $display("  reset in a %s: %0d", kind, pulse_kinds[kind]);
+    $display("table macro pins with bist_en low: %0d changes, %0d between rising edges, %0d of them in the reset phase",
+             pin_changes, pin_faults, phase_pin_faults.exists(RESETS) ? phase_pin_faults[RESETS] : 0);
+    if (pulses_on_access == 0)
+      fail("no reset pulse met a read or write at the table macro");
+    if (pin_changes == 0)
+      fail("no change seen at the table macro's pins");
+    if (pin_faults > 0)
+      fail($sformatf("%0d changes of the table macro's pins between clock edges", pin_faults));
   endtask
 
   // ONE RUN
@@ -409,6 +587,8 @@ module sfr_route_tb;
       $display("  %s: %0d", kind, hit_kinds[kind]);
     if (hits == 0)
       fail("no hold offset met a pending write-back or a scrub in stages 2 to 4");
+
+    reset_pulses();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
