@@ -22,7 +22,7 @@ are those of run Q1, the sign-off of the layout with spare cells and of the
 change on a clean checkout, with the project's checks on both layouts. The rows N1 to N6
 are defects that a simulation of the chip from its pins found after release
 1.4. Release 1.5 mends them in the RTL, and their results are those of run
-S14, the release sign-off of both new layouts.
+S15, the release sign-off of both layouts.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +424,7 @@ S14, the release sign-off of both new layouts.
      - high
      - The receive unit drops the N-char that meets the drop with the packet.
      - bench run drop_credit, and the fault that takes the mend back (result:
-       passed in S14; the fault failed the run)
+       passed in S15; the fault failed the run)
    * - release 1.5 finding N2
      - One-data-N-char runts back to back start a packet every 4 core cycles
        and a lookup answers in up to 6, so a runt's answer with a one-bit tag
@@ -434,7 +434,7 @@ S14, the release sign-off of both new layouts.
        two packet starts after its lookup, so it is told apart from the next
        three.
      - bench run runt_route, and the fault with a one-bit tag (result: passed
-       in S14; the fault failed the run)
+       in S15; the fault failed the run)
    * - release 1.5 finding N3
      - rst_n_i low for a few SCK periods in the middle of a frame with CS_N
        held low: the SPI logic left reset when rst_n_i rose, between two SCK
@@ -444,7 +444,7 @@ S14, the release sign-off of both new layouts.
        that rst_n_i clears and CS_N high sets at its asynchronous pins, so its
        release always comes with CS_N falling, while SCK is stopped.
      - bench run spi_reset_frame, the fault that releases at rst_n_i, and
-       sign-off crossings (result: passed in S14; the fault failed the run)
+       sign-off crossings (result: passed in S15; the fault failed the run)
    * - release 1.5 finding N4
      - BIST_DROPS counted fewer words than arrived: data N-chars with no end
        marker after them put the word phase out of step, and a word that
@@ -453,16 +453,19 @@ S14, the release sign-off of both new layouts.
      - The phase restarts at LINK_UP and LINK_DOWN as at an end marker, and a
        counter holds the words that wait for the slot.
      - bench run bist_drops, and the fault that restarts the phase at end
-       markers alone (result: passed in S14; the fault failed the run)
+       markers alone (result: passed in S15; the fault failed the run)
    * - release 1.5 finding N5
      - A scrub write-back pending when BIST starts was written after BIST over
        the all-zero row, so one entry routed by its old port set while every
        other read invalid.
      - medium
-     - The route unit drops the write-back when BIST holds it.
-     - bench run scrub_bist checks the outcome but passes on the earlier RTL
-       too, since the pins cannot start BIST inside the scrubber's window
-       (result: passed in S14; the mend rests on review)
+     - The route unit drops the pending write-back and the scrub reads in
+       flight when BIST holds it.
+     - the route unit's bench (``make route-bench``, in CI), which raises the
+       hold at 30 edges round a scrub, 14 of them inside the window, and
+       fails on the earlier unit; bench run scrub_bist checks the outcome at
+       the pins, where BIST cannot start inside the window (result: passed
+       in S15)
    * - release 1.5 finding N6
      - The table macro's controls were reset by rst_n_i at once, so a reset
        inside the macro's setup window before a write edge made that write
@@ -471,6 +474,7 @@ S14, the release sign-off of both new layouts.
      - The controls take no reset and follow the slot choice, which a
        slot-enable register idles from the next edge in reset. rst_n_i then
        changes them only at clock edges; a flop's own setup window stays.
-     - bench run table_reset checks the outcome but passes on the earlier RTL
-       too, since the race does not exist in a zero-delay simulation (result:
-       passed in S14; the mend rests on review and equivalence)
+     - the route unit's bench, which pulses the core reset at six points of
+       the period in 24 macro accesses and fails on any pin change between
+       clock edges (the earlier unit moved them 81 times); bench run
+       table_reset checks the outcome at the pins (result: passed in S15)

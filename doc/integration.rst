@@ -9,7 +9,7 @@ specified in the yreka-sfr interface, and the floorplan and its derivation in
 the yreka-sfr plan.
 
 Figures below name the run that gave them. The hand-off figures come from run
-S14, the release sign-off of both parts of release 1.5. The outline was fixed at
+S15, the release sign-off of both parts of release 1.5. The outline was fixed at
 RTL freeze.
 
 
@@ -474,7 +474,7 @@ Sign-off figures
 
 The IR, electromigration and clock limits are those of the yreka-sfr plan
 (sections Power grid and Clock structure). The figures are those of the 100 MHz
-layout of release 1.5 in run S14.
+layout of release 1.5 in run S15 (its layout is S14's byte for byte).
 
 =============================================  ================================  ==========
 figure                                         limit                             value
@@ -499,7 +499,7 @@ IR drop and electromigration
 
 The tables below are from run S9 (commit ``6f5c399``), on release 1.2's ECO layout, at the
 peak workload's measuring window, typical corner. Release 1.5's 100 MHz layout, on the same grid,
-reads 0.39% (VDD) and 0.38% (VSS) at 1.25 times and 70% and 91% of the EM budget in run S14, the
+reads 0.39% (VDD) and 0.38% (VSS) at 1.25 times and 70% and 91% of the EM budget in run S15, the
 91% on a Metal1 VSS rail east of bank 3 at (2358, 1384) um. The
 static drop is against ideal supplies at the five pads of each net, with the pads' own current
 left out. The worst share of each layer's EM budget (35% of the technology LEF's DC limit) comes
@@ -630,12 +630,6 @@ spare flop put into service adds no clock sink and keeps full scan.
 Open items
 ----------
 
-- The 100 MHz part of release 1.5 is not signed off. In run S14 its gate
-  simulation failed one run of 24, where the bench's scan_pulse case compares
-  TABLE_ECC, a count that includes table rows the case never writes and that
-  a random start leaves undefined. The bench must define every row, and a
-  whole release run must follow. On its rebuilt GDS, LVS (S14P) and DRC with
-  the kit's main decks (S14D) passed.
 - The worst hold slack of the 100 MHz part is +0.037 ns, from port 2's tx_out
   register to its boundary register at the fast corner. A later change near
   it should be timed on sign-off's parasitics.

@@ -1113,6 +1113,14 @@ reset and scan-enable trees, in ``build/``; the grade by its own files in
 ``build/grade_111mhz``. The flag's set is timed against spi_sck like the SPI
 resets that CS_N drives, and its clear with rst_n_i's bound.
 
+Two changes to the grade's layout came with it. Its clock nets above the leaves
+are routed on Metal3 to Metal5, because on Metal2 the access vias of the pins
+below left no room for the double-width wire. And the east VSS pad's landing is
+joined to the nearest VSS TopMetal1 strap by a TopMetal2 bridge, because the
+grid tool ends the VSS TopMetal2 straps near that landing on the last strap,
+26 um short of the ring, and the east edge's Metal1 rails then carried the pad's
+current to the mesh (92% of the EM budget on one of them).
+
 Release 1.2's ECO and release 1.4's metal-only change are no longer built. Their
 scripts and patches stay in ``eco/``, with their make rules in ``tools/`` and
 their sign-off configurations in ``signoff/``, and run at commit ``0d03930``.

@@ -9,10 +9,10 @@ new layouts of RTL that carries the scan-enable qualifier, STATUS[11] and six de
 =======  ============================================  ========================  ========================
 release  change                                        layout                    signed off in
 =======  ============================================  ========================  ========================
-1.5      six RTL defects mended (receive drops, runt   ``build/final``,          S14 (``3a3d40b``), the
-         routing, SPI after a reset, BIST_DROPS,       ``build/grade_``          grade with one project
-         scrub write-back, table controls); new        ``111mhz``                check open; the 100
-         layouts of both parts                                                   MHz part open
+1.5      six RTL defects mended (receive drops, runt   ``build/final``,          S15 (``a49dcf2`` and
+         routing, SPI after a reset, BIST_DROPS,       ``build/grade_``          ``feba558``), both
+         scrub write-back, table controls); new        ``111mhz``                parts
+         layouts of both parts
 1.4      a 100 MHz layout with spare cells (the        ``build/spares``,         Q1 (``6bc750d``), base
          base), and STATUS[11] made of its spare       ``build/quarantine_``     and change; S12
          gates by a metal-only change                  ``status``                (``c5cb3af``), whole
@@ -46,8 +46,8 @@ release 1.4's STATUS[11] itself, and lays out both parts again: the 100 MHz part
 ``build/grade_111mhz``. Both grades now read STATUS[11]. ``make views`` writes the 100 MHz views
 to ``build/views`` and the grade's to ``build/views_111mhz``.
 
-Runs S13 and S14
-~~~~~~~~~~~~~~~~
+Runs S13 to S15
+~~~~~~~~~~~~~~~
 
 Run S13, ``make signoff`` with the release bars on a clean checkout of commit ``89b454d``, gave
 SIGNOFF PASS for the 100 MHz part (31 checks passed, faults 6 of 6), but the project's clock check
@@ -69,23 +69,50 @@ signoff-grade``. Excerpts are in ``runs/s14_signoff.txt``, and the figures in ``
   of the final netlist those rows were undefined and the count had not saturated. The row in
   ``signoff/pending`` holds it until the case defines every row. Every project check passed,
   the clock tree among them with a skew of 0.587 ns.
-- The 111 MHz grade: SIGNOFF PASS with the release bars (31 checks passed), on a layout that is S13's clean rebuild byte for byte. Every project check passed but the clock tree's tapers: seven default-width stretches of clock nets above the leaf level run longer than a cell row, the longest 18.48 um, and ``signoff/pending`` lists them. Its VSS supply EM reads 92% of the budget, above the 90% at which the plan gives the grade local grid additions.
+- The 111 MHz grade: SIGNOFF PASS with the release bars (31 checks passed), on a layout that
+  is S13's clean rebuild byte for byte. Every project check passed but the clock tree's tapers:
+  seven default-width stretches of clock nets above the leaf level ran longer than a cell row,
+  the longest 18.48 um. Its VSS supply EM read 92% of the budget, above the 90% at which the
+  plan gives the grade local grid additions.
+
+After S14 the scan_pulse case was made to run BIST first, so that every table row it does not
+write is defined, and the route unit got a bench of its own for the scrub write-back across BIST
+and for its table macro pins under the asynchronous core reset, which fails on the earlier unit.
+The grade's clock nets above the leaves are now routed on Metal3 to Metal5, where the router
+keeps their double width, and a TopMetal2 bridge joins the grade's east VSS pad landing to the
+nearest VSS strap (the plan, section Release 1.5). Run S15 signed off both parts with the release
+bars on clean checkouts with an empty home folder: ``make signoff-100mhz`` on commit ``a49dcf2``
+and ``make signoff-grade`` on commit ``feba558``. The 100 MHz part's layout is S14's byte for
+byte, at both commits. Excerpts are in ``runs/s15_signoff.txt``.
+
+- The 100 MHz part: SIGNOFF PASS with the release bars, 31 checks passed (gate simulation 24 of
+  24, faults 6 of 6, record 19 of 19), and every project check passed.
+- The 111 MHz grade: SIGNOFF PASS with the release bars, 31 checks passed (gate simulation 24
+  of 24, faults 6 of 6, record 19 of 19), and every project check passed, the clock tree among
+  them with tapers of at most 3.62 um and the supply EM with 77% and 80% of the budget.
 
 
-=================================  ==================  ==================  ==================
-figure                             release 1.4         100 MHz part        111 MHz grade
-                                   hand-off (S12)      (S14)               (S14)
-=================================  ==================  ==================  ==================
-setup, func, slow corner           +0.822 ns           +0.541 ns           +0.121 ns
-setup, scan, slow corner           +6.185 ns           +6.078 ns           +3.180 ns
-hold, worst mode, fast corner      +0.046 ns           +0.037 ns           +0.047 ns
-core clock insertion, skew         2.634, 0.560 ns     2.627, 0.587 ns     2.594, 0.444 ns
-macro clock-pin slew, slow         0.147 ns            0.152 ns            0.131 ns
-synthesized cells                  33,752              36,092              36,314
-power, peak workload, typical      113.97 mW           114.37 mW           125.78 mW
-static IR at 1.25x, VDD and VSS    0.40%, 0.34%        0.39%, 0.38%        0.41%, 0.36%
-supply EM, VDD and VSS             73%, 78%            70%, 91%            83%, 92%
-=================================  ==================  ==================  ==================
+=================================  ==================  ==================  ==================  ==================
+figure                             release 1.4         100 MHz part        111 MHz grade       111 MHz grade
+                                   hand-off (S12)      (S14, S15)          (S14)               (S15)
+=================================  ==================  ==================  ==================  ==================
+setup, func, slow corner           +0.822 ns           +0.541 ns           +0.121 ns           +0.175 ns
+setup, scan, slow corner           +6.185 ns           +6.078 ns           +3.180 ns           +2.842 ns
+hold, worst mode, fast corner      +0.046 ns           +0.037 ns           +0.047 ns           +0.058 ns
+core clock insertion, skew         2.634, 0.560 ns     2.627, 0.587 ns     2.594, 0.444 ns     2.571, 0.408 ns
+macro clock-pin slew, slow         0.147 ns            0.152 ns            0.131 ns            0.134 ns
+longest clock taper                -                   3.62 um             18.48 um            3.62 um
+synthesized cells                  33,752              36,092              36,314              36,314
+power, peak workload, typical      113.97 mW           114.37 mW           125.78 mW           125.68 mW
+static IR at 1.25x, VDD and VSS    0.40%, 0.34%        0.39%, 0.38%        0.41%, 0.36%        0.42%, 0.35%
+supply EM, VDD and VSS             73%, 78%            70%, 91%            83%, 92%            77%, 80%
+=================================  ==================  ==================  ==================  ==================
+
+.. image:: images/yreka_sfr_111mhz.png
+   :width: 400
+   :alt: 111 MHz grade: the same pad ring, outline and macro places, its own cells and tree
+
+The picture is the grade's routed layout of run S15, reduced from the layout's own image.
 
 Release 1.4: spare cells and a metal-only change
 ------------------------------------------------
@@ -175,12 +202,6 @@ own, built from release 1.2's RTL in ``build/grade_111mhz`` with its files in
 Its GDS is ``build/grade_111mhz/final/yreka_sfr.gds``, and its views are in
 ``build/views_111mhz``. The 100 MHz part was unchanged, and its hand-off was release 1.2's ECO
 layout.
-
-.. image:: images/yreka_sfr_111mhz.png
-   :width: 400
-   :alt: 111 MHz grade: the same pad ring, outline and macro places, its own cells and tree
-
-The picture is the grade's routed layout of run S11, reduced from the layout's own image.
 
 Run S11
 ~~~~~~~

@@ -1,4 +1,5 @@
-"""Writes runs/s14_signoff.txt from the log of run S14: python3 runs/s14_excerpt.py LOG OUT.
+"""Writes a release run's excerpt from its log: python3 runs/signoff_excerpt.py RUN LOG OUT [HEADER],
+for example RUN S15 and OUT runs/s15_signoff.txt.
 
 Keeps sign-off's summary lines and the project checks' result lines of the two parts, and adds per
 part the count of memory BIST passes and the worst clock-tree lines over modes and corners. It stops
@@ -7,8 +8,8 @@ on a log that lacks any of these.
 import re
 import sys
 
-log_path, out_path = sys.argv[1:3]
-HEADER = sys.argv[3] if len(sys.argv) > 3 else "make signoff"
+run, log_path, out_path = sys.argv[1:4]
+HEADER = sys.argv[4] if len(sys.argv) > 4 else "make signoff"
 lines = open(log_path).read().splitlines()
 
 # Each part's project checks open with its scan shift
@@ -18,8 +19,8 @@ if len(starts) != 2:
 bounds = [(starts[0], starts[1]), (starts[1], len(lines))]
 
 out = [
-    f"Run S14: {HEADER}",
-    "Written by runs/s14_excerpt.py from its log, in its order: the 100 MHz part, then the 111 MHz grade.",
+    f"Run {run}: {HEADER}",
+    "Written by runs/signoff_excerpt.py from its log, in its order: the 100 MHz part, then the 111 MHz grade.",
     "",
     "SIGN-OFF",
 ]
@@ -52,5 +53,5 @@ for name, (first, last) in zip(["THE 100 MHZ PART", "THE GRADE"], bounds):
     failed = sorted(set(line for line in part if line.startswith("FAIL  ")))
     out += failed
 
-out += [line for line in lines if line.startswith("=== S14 ")]
+out += [line for line in lines if line.startswith(f"=== {run} ")]
 open(out_path, "w").write("\n".join(out) + "\n")
