@@ -633,8 +633,8 @@ Open items
 - The worst hold slack of the 100 MHz part is +0.037 ns, from port 2's tx_out
   register to its boundary register at the fast corner. A later change near
   it should be timed on sign-off's parasitics.
-- The kit's extra DRC rules are left out of a release sign-off at this size,
-  and have not run on the GDS of release 1.5. Runs D1, D2 and D4 found no
-  marker outside the kit's pad cells on the GDS of releases 1.2 to 1.4.
+- The kit's extra DRC rules are left out of a release sign-off at this size.
+  Run D6 ran them on both GDS of release 1.5 (S15's) and found no marker
+  outside the kit's pad cells, as D1, D2 and D4 did on releases 1.2 to 1.4.
 - The I/O supply figure above is an estimate from C x V^2 x f, not a sign-off
   result.
