@@ -89,21 +89,50 @@ module sfr_route (
     end
   end
 
-  // ENTRY ENCODING
+  // SLOT ACCESS
   wire [7:0] write_entry;
-  wire [4:0] write_check;
-  wire [7:0] write_flip;
+  wire [1:0] write_flip;
   wire       spi_write_go;
+  wire [7:0] slot_address;
+  wire [2:0] slot_op;
 
   assign spi_write_go = access_go & access_write;
   assign write_entry = spi_write_go ? {4'd0, access_data} : writeback_data;
-  assign write_flip = spi_write_go ? {6'd0, inject_table} : 8'd0;
+  assign write_flip = spi_write_go ? inject_table : 2'd0;
+  assign slot_address = lookup_go ? lookup_address[8*slot_input +: 8] : (access_go ? access_address : (writeback_go ? writeback_address : scrub_address));
+  assign slot_op = lookup_go ? OP_LOOKUP : (access_go ? (access_write ? OP_WRITE : OP_READ) : (writeback_go ? OP_WRITE : (scrub_go ? OP_SCRUB : OP_NONE)));
+
+  // ISSUE REGISTERS
+  // The slot's access is registered once without reset before it reaches the macro's controls, and its enables
+  // pass only while slot_enable is set. The core reset clears slot_enable at once and holds it for the next edge,
+  // so an access that a reset edge upset on its way in here is never enabled. A reset edge just before the next
+  // edge can only stop an intact access, because the address and data come from these registers alone.
+  reg [2:0] issue_op;
+  reg [1:0] issue_input;
+  reg [1:0] issue_tag;
+  reg [7:0] issue_address;
+  reg [7:0] issue_entry;
+  reg [1:0] issue_flip;
+
+  always @(posedge clk_core) begin
+    issue_op <= slot_op;
+    issue_input <= slot_input;
+    issue_tag <= lookup_tag[2*slot_input +: 2];
+    issue_address <= slot_address;
+    if (slot_op == OP_WRITE) begin
+      issue_entry <= write_entry;
+      issue_flip <= write_flip;
+    end
+  end
+
+  // ENTRY ENCODING
+  wire [4:0] write_check;
 
   sfr_secded_encode #(
     .DATA_BITS(8),
     .CHECK_BITS(4)
   ) u_encode (
-    .data(write_entry),
+    .data(issue_entry),
     .check(write_check)
   );
 
@@ -120,23 +149,25 @@ module sfr_route (
   reg [7:0]  stage1_address;
   reg        stage1_stale;
 
-  wire [7:0] slot_address;
-  wire [2:0] slot_op;
+  wire [2:0] issued_op;
 
-  assign slot_address = lookup_go ? lookup_address[8*slot_input +: 8] : (access_go ? access_address : (writeback_go ? writeback_address : scrub_address));
-  assign slot_op = lookup_go ? OP_LOOKUP : (access_go ? (access_write ? OP_WRITE : OP_READ) : (writeback_go ? OP_WRITE : (scrub_go ? OP_SCRUB : OP_NONE)));
+  assign issued_op = slot_enable ? issue_op : OP_NONE;
 
-  // The macro's controls take no reset, so that rst_n_i cannot change them at its pins between clock edges.
-  // The core reset idles them from the next edge on, because no slot is used in it.
+  // The macro's controls take no reset, so that rst_n_i cannot change them at its pins between clock edges
   always @(posedge clk_core) begin
-    macro_men <= (slot_op != OP_NONE);
-    macro_wen <= (slot_op == OP_WRITE);
-    macro_ren <= (slot_op != OP_NONE) & (slot_op != OP_WRITE);
-    macro_addr <= slot_address;
-    if (slot_op == OP_WRITE) begin
-      macro_din <= {3'd0, ~write_check, write_entry ^ write_flip};
+    macro_men <= (issued_op != OP_NONE);
+    macro_wen <= (issued_op == OP_WRITE);
+    macro_ren <= (issued_op != OP_NONE) & (issued_op != OP_WRITE);
+    macro_addr <= issue_address;
+    if (issue_op == OP_WRITE) begin
+      macro_din <= {3'd0, ~write_check, issue_entry ^ {6'd0, issue_flip}};
     end
   end
+
+  // A register write slotted now reaches the macro after every read in flight, so a scrub read of its entry is stale
+  wire write_now;
+
+  assign write_now = (slot_op == OP_WRITE);
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -146,11 +177,11 @@ module sfr_route (
       stage1_address <= 8'd0;
       stage1_stale <= 1'b0;
     end else begin
-      stage1_op <= slot_op;
-      stage1_input <= slot_input;
-      stage1_tag <= lookup_tag[2*slot_input +: 2];
-      stage1_address <= slot_address;
-      stage1_stale <= 1'b0;
+      stage1_op <= issued_op;
+      stage1_input <= issue_input;
+      stage1_tag <= issue_tag;
+      stage1_address <= issue_address;
+      stage1_stale <= write_now & (slot_address == issue_address);
     end
   end
 
@@ -192,11 +223,6 @@ module sfr_route (
   reg [12:0] table_capture;
 
   assign stage1_read = (stage1_op == OP_LOOKUP) | (stage1_op == OP_READ) | (stage1_op == OP_SCRUB);
-
-  // A register write to an entry makes any scrub read of it in flight stale, so its write-back is dropped
-  wire write_now;
-
-  assign write_now = (slot_op == OP_WRITE);
 
   reg       stage2_read;
 

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// The earlier route unit has one tag bit for each input (ROUTE_TAG_BITS=1)
+// The earlier route units have one tag bit for each input (ROUTE_TAG_BITS=1), and no issue registers
+// ahead of the table macro's controls (ROUTE_WITHOUT_ISSUE)
 `ifndef ROUTE_TAG_BITS
 `define ROUTE_TAG_BITS 2
 `endif
@@ -20,6 +21,7 @@ module sfr_route_tb;
   localparam int  SWEEP_AFTER = 3;
   localparam bit [2:0] OP_LOOKUP = 3'd1;
   localparam bit [2:0] OP_SCRUB = 3'd3;     // the scrubber's read in the route unit's pipeline
+  localparam bit [2:0] OP_WRITE = 3'd4;
 
   // PINS
   logic                  clk_core = 1'b0;
@@ -494,6 +496,10 @@ module sfr_route_tb;
       met = "scrub in stage 3";
     else if (dut.stage2_op == OP_SCRUB && dut.stage2_read && upset_row(int'(dut.stage2_address)))
       met = "scrub in stage 2";
+`ifndef ROUTE_WITHOUT_ISSUE
+    else if (dut.issue_op == OP_WRITE && upset_row(int'(dut.issue_address)))
+      met = "write-back in the issue registers";
+`endif
 
     // BIST clears every row
     phase = BIST;
