@@ -34,10 +34,12 @@ CORNER_LIBS.fast_1p32V_m40C := $(FAST_LIBS)
 # ROUTE UNIT AGAINST THE BIST HOLD
 # The route unit alone with the table macro's model. A scrub read or write-back that meets the
 # hold must not rewrite a row that BIST has cleared, and the macro's pins must not move between clock
-# edges when the core reset falls. ROUTE_RTL names another version of the unit, and ROUTE_TAG_BITS=1
-# fits the earlier unit's one-bit lookup tags.
+# edges when the core reset falls. ROUTE_RTL names another version of the unit. ROUTE_TAG_BITS=1 fits
+# the earliest unit's one-bit lookup tags, and ROUTE_DEFINES=-DROUTE_WITHOUT_ISSUE the units that have no
+# issue registers.
 ROUTE_RTL ?= rtl/sfr_route.v
 ROUTE_TAG_BITS ?= 2
+ROUTE_DEFINES ?=
 ROUTE_BENCH_FILES = tb/sfr_route_tb.sv $(ROUTE_RTL) rtl/sfr_sram_256x16.v rtl/sfr_secded_encode.v \
 	rtl/sfr_secded_check.v rtl/sfr_secded_correct.v rtl/sfr_clkgate.v
 
@@ -45,7 +47,7 @@ route-bench:
 	@mkdir -p $(CHECKS_OUT)
 	@test -r $(ROUTE_RTL) || { echo "route bench: FAIL, cannot read $(ROUTE_RTL)"; exit 1; }
 	@echo "route bench on $(ROUTE_RTL)"
-	@$(SIMULATOR) $(SIM_FLAGS) -DROUTE_TAG_BITS=$(ROUTE_TAG_BITS) --top sfr_route_tb $(ROUTE_BENCH_FILES) \
+	@$(SIMULATOR) $(SIM_FLAGS) -DROUTE_TAG_BITS=$(ROUTE_TAG_BITS) $(ROUTE_DEFINES) --top sfr_route_tb $(ROUTE_BENCH_FILES) \
 	  > $(CHECKS_OUT)/route_bench.log 2>&1; status=$$?; \
 	grep -m 4 "^BENCH ERROR" $(CHECKS_OUT)/route_bench.log; \
 	grep -E "^(wait [0-9]+:|hold offsets|reset pulses|table macro pins|  [a-z].*: [0-9]+$$|[0-9]+ errors|BENCH (PASS|FAIL)$$)|FAILED$$|error:" \
@@ -54,9 +56,12 @@ route-bench:
 	  || { echo "route bench: FAIL, see $(CHECKS_OUT)/route_bench.log"; exit 1; }
 
 # SCAN SHIFT
+# Every flop of the netlist on exactly one chain, then a pattern through every chain
 scan-shift:
 	@mkdir -p $(CHECKS_OUT)
 	@test -r $(CHECK_NETLIST) || { echo "scan shift: FAIL, cannot read $(CHECK_NETLIST)"; exit 1; }
+	@python3 checks/scan_members.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(SLOW_LIBS) > $(CHECKS_OUT)/scan_members.log 2>&1; \
+	status=$$?; head -25 $(CHECKS_OUT)/scan_members.log; test $$status = 0 || { echo "scan shift: FAIL, a flop is off the chains"; exit 1; }
 	@echo "scan shift on $(CHECK_NETLIST), chains from $(SCAN_CHAINS)"
 	@$(SIMULATOR) $(SIM_FLAGS) $(NETLIST_FLAGS) --top scan_shift_tb checks/scan_shift_tb.sv $(CHECK_NETLIST) \
 	  +chains=$(SCAN_CHAINS) > $(CHECKS_OUT)/scan_shift.log 2>&1; status=$$?; \
