@@ -57,6 +57,21 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped, $q_only of them without Q_N"
 
+# The RTL's own scan flops keep their cells. Their scan pins leave the ties for the scan enable and,
+# until stitching, their own data net.
+set kept 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni $scan_flop_kept } { continue }
+  set data [[$inst findITerm D] getNet]
+  foreach { pin net } [list SCE $scan_enable SCD $data] {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr kept
+}
+puts "scan flops from the RTL joined: $kept"
+
 # CLOCK GATES
 # Gates that synthesis added have their test enable tied off, and the wrapped ones should already
 # be on the scan enable.

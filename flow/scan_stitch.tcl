@@ -16,7 +16,8 @@ proc output_net { inst pin } {
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } { lappend flops $inst }
+  set master_name [[$inst getMaster] getName]
+  if { [string match sg13g2_sdfrbp* $master_name] || $master_name in $scan_flop_kept } { lappend flops $inst }
 }
 set core [$block getCoreArea]
 set core_x [expr { ([$core xMin] + [$core xMax]) / 2.0 }]

@@ -38,6 +38,7 @@ set keepout_margin 10.0                 ;# from the keep-out to the nearest stra
 set scan_chains 16
 set scan_flop_map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_flop_q_only_map {}           ;# twins without Q_N for flops whose Q_N drives nothing: none
+set scan_flop_kept {sg13g2_sdfbbp_1}   ;# scan flops that the RTL instantiates, with their scan pins tied
 set lockup_latch sg13g2_dllrq_1           ;# open while its clock is low
 set lockup_tie sg13g2_tiehi
 

@@ -98,7 +98,7 @@ module sfr_clkrst (
   sg13g2_sdfbbp_1 u_spi_release (
     .CLK(clk_spi),
     .D(spi_deselect_seen),
-    .SCD(1'b0),
+    .SCD(1'b0),             // the scan stage joins SCD and SCE to a chain
     .SCE(1'b0),
     .SET_B(spi_deselect_n),
     .RESET_B(rst_n),
