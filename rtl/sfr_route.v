@@ -299,8 +299,6 @@ module sfr_route (
   );
 
   reg [2:0] stage4_op;
-  reg [1:0] stage4_input;
-  reg [1:0] stage4_tag;
   reg [7:0] stage4_address;
   reg       stage4_stale;
   reg [7:0] entry;
@@ -310,8 +308,6 @@ module sfr_route (
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       stage4_op <= OP_NONE;
-      stage4_input <= 2'd0;
-      stage4_tag <= 2'd0;
       stage4_address <= 8'd0;
       stage4_stale <= 1'b0;
       entry <= 8'd0;
@@ -319,8 +315,6 @@ module sfr_route (
       entry_double <= 1'b0;
     end else begin
       stage4_op <= stage3_op;
-      stage4_input <= stage3_input;
-      stage4_tag <= stage3_tag;
       stage4_address <= stage3_address;
       stage4_stale <= stage3_stale | (write_now & (slot_address == stage3_address));
       entry <= corrected;
@@ -330,7 +324,8 @@ module sfr_route (
   end
 
   // OUTPUT CHOICE
-  // Round robin from the port after the input's last choice, ports with credit before ports without
+  // Round robin from the port after the input's last choice, ports with credit before ports without. A lookup
+  // is answered from the cycle of the check, so that its answer comes within the receive unit's 8 cycles.
   reg  [1:0] last_choice [0:3];
   wire [3:0] candidates;
   wire [3:0] with_credit;
@@ -340,10 +335,10 @@ module sfr_route (
   reg        chosen_found;
   reg  [1:0] probe;
 
-  assign candidates = entry_double ? 4'd0 : (entry[3:0] & healthy);
+  assign candidates = double ? 4'd0 : (corrected[3:0] & healthy);
   assign with_credit = candidates & has_credit;
   assign choice_set = (with_credit != 4'd0) ? with_credit : candidates;
-  assign last = last_choice[stage4_input];
+  assign last = last_choice[stage3_input];
 
   always @(*) begin
     chosen = 2'd0;
@@ -359,10 +354,12 @@ module sfr_route (
   end
 
   // RESULTS, REGISTER ANSWERS, WRITE-BACK
+  wire stage3_lookup;
   wire stage4_lookup;
   wire stage4_read;
   wire stage4_scrub;
 
+  assign stage3_lookup = (stage3_op == OP_LOOKUP);
   assign stage4_lookup = (stage4_op == OP_LOOKUP);
   assign stage4_read = (stage4_op == OP_READ);
   assign stage4_scrub = (stage4_op == OP_SCRUB);
@@ -391,14 +388,14 @@ module sfr_route (
       scrub_address <= 8'd0;
     end else begin
       result_valid <= 4'd0;
-      if (stage4_lookup) begin
-        result_valid[stage4_input] <= 1'b1;
+      if (stage3_lookup) begin
+        result_valid[stage3_input] <= 1'b1;
       end
-      result_tag <= stage4_tag;
+      result_tag <= stage3_tag;
       result_ok <= chosen_found;
       result_port <= chosen;
-      if (stage4_lookup && chosen_found) begin
-        last_choice[stage4_input] <= chosen;
+      if (stage3_lookup && chosen_found) begin
+        last_choice[stage3_input] <= chosen;
       end
 
       table_single <= (stage4_lookup | stage4_scrub) & entry_single;
