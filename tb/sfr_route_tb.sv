@@ -117,7 +117,7 @@ module sfr_route_tb;
   endfunction
 
   // BENCH STATE
-  typedef enum {FILL, SCRUB, BIST, AFTER, READBACK, RESETS} phase_t;
+  typedef enum {FILL, SCRUB, BIST, AFTER, READBACK, RESETS, WRITE_RESETS} phase_t;
 
   int     errors = 0;
   phase_t phase = FILL;
@@ -222,7 +222,7 @@ module sfr_route_tb;
   // BIST PORT
   // The macro's own BIST inputs stand in for the March run while the hold is high, with the
   // enables low for one cycle on each side of the BIST enable, as sfr_mbist drives them
-  task automatic bist_write_table(input bit clear);
+  task automatic bist_write_table(input bit clear, input bit upsets = 1'b1);
     tick();
     bist_en = 1'b1;
     for (int row = 0; row < ROWS; row++) begin
@@ -232,7 +232,7 @@ module sfr_route_tb;
       bist_addr = 8'(row);
       if (clear)
         bist_din = 16'd0;
-      else if (upset_row(row))
+      else if (upsets && upset_row(row))
         bist_din = table_row({4'd0, port_set(row)}) ^ (16'd1 << flip_bit);
       else
         bist_din = table_row({4'd0, port_set(row)});
@@ -449,6 +449,257 @@ module sfr_route_tb;
       fail($sformatf("%0d changes of the table macro's pins between clock edges", pin_faults));
   endtask
 
+  // RESET BEFORE A WRITE
+  // The macro's control registers take no reset, so a bit whose input the core reset changes just
+  // before an edge may take either value. Each swept edge is run with the reset falling lead ns
+  // before it and again LATE_RESET ns after it. Address or data bits that differ between the two
+  // while either run writes could send a mixed write to another row.
+  localparam int  REQUEST_EDGE = 4;         // edge after the release whose cycle raises table_req
+  localparam int  LAST_TRACE_EDGE = 2 * ROWS + 64;
+  localparam int  LEADS = 20;
+  localparam real LEAD_STEP = 0.05;
+  localparam real SAMPLE_DELAY = 0.25;
+  localparam real LATE_RESET = 0.5;
+  localparam bit [3:0] RESET_WRITE_DATA = 4'hB;
+  localparam int  FLUSH_ROW = 100;
+
+  typedef struct packed {
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [7:0]  addr;
+    logic [15:0] din;
+  } macro_pins_t;
+
+  typedef macro_pins_t pin_trace_t [LAST_TRACE_EDGE + 2];
+
+  int write_runs = 0;
+  int writes_met [string];
+  int write_upsets [string];
+  int unrepeatable = 0;
+
+  function automatic bit write_on(input macro_pins_t pins);
+    return pins.men === 1'b1 && pins.wen === 1'b1;
+  endfunction
+
+  function automatic bit may_write(input macro_pins_t pins);
+    return pins.men !== 1'b0 && pins.wen !== 1'b0;
+  endfunction
+
+  function automatic string pin_differences(input macro_pins_t early, input macro_pins_t late);
+    string text = "";
+    if (early.addr !== late.addr)
+      text = {text, $sformatf(" A_ADDR %02h against %02h,", early.addr, late.addr)};
+    if (early.din !== late.din)
+      text = {text, $sformatf(" A_DIN %04h against %04h,", early.din, late.din)};
+    if (early.men !== late.men)
+      text = {text, $sformatf(" A_MEN %b against %b,", early.men, late.men)};
+    if (early.wen !== late.wen)
+      text = {text, $sformatf(" A_WEN %b against %b,", early.wen, late.wen)};
+    return text.substr(0, text.len() - 2);
+  endfunction
+
+  // One run from a clean table with the reset released at slot 0. The reset falls reset_delay ns
+  // from edge reset_edge (before it when negative), or never when reset_edge is negative. With
+  // last_edge negative the run ends one edge after the write first shows on the pins.
+  task automatic write_run(input access_t kind, input int reset_edge, input real reset_delay, input int last_edge,
+                           output pin_trace_t trace, output int write_edge);
+    int row = (kind == REGISTER_WRITE) ? WRITE_ROW : INJECT_ROW;
+    int row_writes = 0;
+    int stop = (last_edge < 0) ? LAST_TRACE_EDGE : last_edge;
+    bit was_writing = 1'b0;
+    bit writing;
+    bit flushed;
+
+    write_edge = -1;
+
+    // clean table
+    table_req = 1'b0;
+    table_write = 1'b0;
+    inject_table = 2'b00;
+    lookup_request = 4'd0;
+    hold = 1'b1;
+    rst_core_n = 1'b0;
+    tick();
+    tick();
+    rst_core_n = 1'b1;
+    bist_write_table(1'b0, 1'b0);
+    hold = 1'b0;
+
+    // The macro's address and data registers keep the last access of the run before, which the
+    // reset does not clear, so the same register write goes ahead of every run.
+    register_write(FLUSH_ROW, port_set(FLUSH_ROW), 2'b00);
+    find_access(REGISTER_WRITE, SAMPLE_DELAY, FLUSH_ROW, flushed);
+    if (!flushed)
+      return;
+    tick();
+
+    // release in step with the slot counter
+    rst_core_n = 1'b0;
+    tick();
+    while (slot != 3'd0)
+      tick();
+    rst_core_n = 1'b1;
+    write_runs++;
+
+    for (int n = 1; n <= stop; n++) begin
+      @(posedge clk_core);
+      #(SAMPLE_DELAY);
+      trace[n] = '{pin_men, pin_wen, pin_ren, pin_addr, pin_din};
+
+      writing = write_on(trace[n]) && trace[n].addr === 8'(row);
+      if (writing && !was_writing) begin
+        row_writes++;
+        if (row_writes == 1)
+          inject_table = 2'b00;
+        if (write_edge < 0 && row_writes == ((kind == REGISTER_WRITE) ? 1 : 2))
+          write_edge = n;
+      end
+      was_writing = writing;
+      if (last_edge < 0 && write_edge > 0 && n == write_edge + 1)
+        break;
+
+      if (n == reset_edge && reset_delay > 0.0) begin
+        #(reset_delay - SAMPLE_DELAY);
+        rst_core_n = 1'b0;
+        #(2.0 - reset_delay);
+      end else begin
+        #(2.0 - SAMPLE_DELAY);
+      end
+
+      // stimulus
+      if (n == REQUEST_EDGE) begin
+        table_req = 1'b1;
+        table_write = 1'b1;
+        table_addr = 8'(row);
+        table_wdata = RESET_WRITE_DATA;
+        inject_table = (kind == WRITE_BACK) ? 2'b01 : 2'b00;
+      end
+      if (n == REQUEST_EDGE + 1) begin
+        table_req = 1'b0;
+        table_write = 1'b0;
+      end
+
+      if (n + 1 == reset_edge && reset_delay < 0.0) begin
+        #(PERIOD - 2.0 + reset_delay);
+        rst_core_n = 1'b0;
+      end
+    end
+  endtask
+
+  // Samples taken before a run's reset fell must repeat the run without a reset
+  task automatic check_repeated(input string what, input pin_trace_t trace, input pin_trace_t reference,
+                                input int last_edge);
+    for (int n = 1; n <= last_edge; n++)
+      if (trace[n] !== reference[n]) begin
+        errors++;
+        unrepeatable++;
+        if (unrepeatable <= 5)
+          $display("BENCH ERROR at %0.3f ns: %s differs from the run without a reset after edge %0d:%s", $realtime,
+                   what, n, pin_differences(trace[n], reference[n]));
+        return;
+      end
+  endtask
+
+  int upset_lines = 0;
+  int upsets_by_lead [string][int];
+
+  function automatic string edge_name(input int n, input int write_edge);
+    if (n == write_edge)
+      return $sformatf("edge %0d (the write's)", n);
+    if (n < write_edge)
+      return $sformatf("edge %0d (%0d before the write's)", n, write_edge - n);
+    return $sformatf("edge %0d (%0d after the write's)", n, n - write_edge);
+  endfunction
+
+  task automatic reset_before_write(input access_t kind);
+    string      name = access_name(kind);
+    int         row = (kind == REGISTER_WRITE) ? WRITE_ROW : INJECT_ROW;
+    pin_trace_t reference;
+    pin_trace_t late;
+    pin_trace_t early;
+    int         write_edge;
+    int         found;
+    real        lead;
+
+    phase = WRITE_RESETS;
+    writes_met[name] = 0;
+    write_upsets[name] = 0;
+    write_run(kind, -1, 0.0, -1, reference, write_edge);
+    if (write_edge < 0) begin
+      fail($sformatf("no %s of row %0d at the table macro within %0d edges of the release", name, row,
+                     LAST_TRACE_EDGE));
+      return;
+    end
+    if (write_edge - SWEEP_BEFORE < 2) begin
+      fail($sformatf("%s of row %0d at edge %0d of the release, too early to sweep", name, row, write_edge));
+      return;
+    end
+    $display("%s of row %0d first on the pins after edge %0d of the release", name, row, write_edge);
+
+    for (int reset_edge = write_edge - SWEEP_BEFORE; reset_edge <= write_edge; reset_edge++) begin
+      write_run(kind, reset_edge, LATE_RESET, reset_edge + 1, late, found);
+      check_repeated($sformatf("%s with the reset after edge %0d", name, reset_edge), late, reference, reset_edge);
+
+      for (int step = 1; step <= LEADS; step++) begin
+        lead = step * LEAD_STEP;
+        write_run(kind, reset_edge, -lead, reset_edge + 1, early, found);
+        check_repeated($sformatf("%s with the reset %0.2f ns before edge %0d", name, lead, reset_edge), early,
+                       reference, reset_edge - 1);
+
+        for (int n = reset_edge; n <= reset_edge + 1; n++) begin
+          if (write_on(late[n]))
+            writes_met[name]++;
+          if ((may_write(early[n]) || may_write(late[n]))
+              && (early[n].addr !== late[n].addr || early[n].din !== late[n].din)) begin
+            errors++;
+            write_upsets[name]++;
+            upsets_by_lead[name][step]++;
+            upset_lines++;
+            if (upset_lines <= 5)
+              $display("BENCH ERROR at %0.3f ns: %s of row %0d, reset %0.2f ns before %s, after edge %0d:%s %s",
+                       $realtime, name, row, lead, edge_name(reset_edge, write_edge), n,
+                       pin_differences(early[n], late[n]), "(early reset against late)");
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic reset_before_writes();
+    access_t kinds [2] = '{REGISTER_WRITE, WRITE_BACK};
+    int      met = 0;
+    int      upsets = 0;
+    string   leads;
+
+    foreach (kinds[k])
+      reset_before_write(kinds[k]);
+
+    foreach (writes_met[name]) begin
+      met += writes_met[name];
+      upsets += write_upsets[name];
+    end
+    $display("reset before a write: %0d runs, %0d compared edges with a write, %0d upsets", write_runs, met, upsets);
+    foreach (kinds[k]) begin
+      string name = access_name(kinds[k]);
+      if (!writes_met.exists(name))
+        continue;
+      $display("  compared edges with a %s: %0d", name, writes_met[name]);
+      $display("  upsets at a %s: %0d", name, write_upsets[name]);
+      if (upsets_by_lead.exists(name)) begin
+        leads = "";
+        foreach (upsets_by_lead[name][step])
+          leads = {leads, $sformatf(" %0.2f ns %0d,", step * LEAD_STEP, upsets_by_lead[name][step])};
+        $display("  %s upsets by reset lead:%s", name, leads.substr(0, leads.len() - 2));
+      end
+      if (writes_met[name] == 0)
+        fail($sformatf("no reset pulse met a %s", name));
+    end
+    if (phase_pin_faults.exists(WRITE_RESETS))
+      fail($sformatf("%0d changes of the table macro's pins between clock edges with the reset before a write",
+                     phase_pin_faults[WRITE_RESETS]));
+  endtask
+
   // ONE RUN
   // hold_edge is the first rising edge that sees the hold high, counted from the end of the fill.
   // Returns the pipeline state that the hold met.
@@ -595,6 +846,7 @@ module sfr_route_tb;
       fail("no hold offset met a pending write-back or a scrub in stages 2 to 4");
 
     reset_pulses();
+    reset_before_writes();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
