@@ -50,7 +50,7 @@ route-bench:
 	@$(SIMULATOR) $(SIM_FLAGS) -DROUTE_TAG_BITS=$(ROUTE_TAG_BITS) $(ROUTE_DEFINES) --top sfr_route_tb $(ROUTE_BENCH_FILES) \
 	  > $(CHECKS_OUT)/route_bench.log 2>&1; status=$$?; \
 	grep -m 4 "^BENCH ERROR" $(CHECKS_OUT)/route_bench.log; \
-	grep -E "^(wait [0-9]+:|hold offsets|reset pulses|table macro pins|  [a-z].*: [0-9]+$$|[0-9]+ errors|BENCH (PASS|FAIL)$$)|FAILED$$|error:" \
+	grep -E "^(wait [0-9]+:|hold offsets|reset pulses|reset before a write|table macro pins|  [a-z].*: [0-9]+$$|[0-9]+ errors|BENCH (PASS|FAIL)$$)|FAILED$$|error:" \
 	  $(CHECKS_OUT)/route_bench.log | head -40; \
 	test $$status = 0 && test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(CHECKS_OUT)/route_bench.log | tail -1)" = "BENCH PASS" \
 	  || { echo "route bench: FAIL, see $(CHECKS_OUT)/route_bench.log"; exit 1; }
