@@ -56,6 +56,10 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set clock_route_layers Metal2-TopMetal1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10                     ;# percent below the LEF's ratios
+# Sign-off counts about 160 of the 200 allowed in Metal2 at some inputs of the 1024x16 macros, where the
+# router's antenna check counts almost none, so a net that reaches such a pin on Metal4 can pass the
+# flow and fail sign-off (L13: 228 at this pin). Each pin listed gets a diode beside it after routing.
+set antenna_macro_pins {u_core.u_buffer.u_bank2.u_ram_hi.u_sram/A_ADDR[2]}
 
 # DETAILED ROUTE
 # Decap cells placed after routing break the kit's M1.b rule against the wires above them, so they go

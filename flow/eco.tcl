@@ -152,8 +152,45 @@ for { set round 1 } { [check_antennas -report_file $::env(OUT)/antenna.rpt] > 0 
   filler_placement $filler_cells
   global_connect
 }
+
+# ANTENNA DIODES AT MACRO PINS
+# Each listed macro input without a diode on its net gets one just below the pin, on the macro's pin edge
+set macro_pins {}
+foreach name $antenna_macro_pins {
+  set macro [$block findInst [file dirname $name]]
+  if { $macro eq "NULL" } { error "antenna_macro_pins: no instance [file dirname $name]" }
+  set iterm [$macro findITerm [file tail $name]]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { error "antenna_macro_pins: no net on $name" }
+  set guarded 0
+  foreach other [[$iterm getNet] getITerms] {
+    if { [[[$other getInst] getMaster] getName] eq $antenna_diode } { set guarded 1 }
+  }
+  if { !$guarded } { lappend macro_pins $iterm }
+}
+if { [llength $macro_pins] } {
+  remove_fill_cells
+  global_route -start_incremental
+  set index 0
+  foreach iterm $macro_pins {
+    set pin_box [$iterm getBBox]
+    set diode [odb::dbInst_create $block [$db findMaster $antenna_diode] antenna_macro_$index]
+    $diode setLocation [$pin_box xMin] [expr { [[[$iterm getInst] getBBox] yMin] - 2 * [[$diode getMaster] getHeight] }]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    puts "diode antenna_macro_$index at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+    incr index
+    incr diodes
+  }
+  detailed_placement -max_displacement $max_displacement
+  global_connect
+  global_route -end_incremental
+  route_changes
+  filler_placement $filler_cells
+  global_connect
+}
+
 set antenna_nets [check_antennas -report_file $::env(OUT)/antenna.rpt]
-puts "antenna nets: $antenna_nets after $diodes diodes at gates"
+puts "antenna nets: $antenna_nets after $diodes diodes at gates and macro pins"
 if { $diodes > 0 } {
   read_corner_parasitics $::env(OUT)
   report_slack "antenna diodes"

@@ -56,6 +56,7 @@ set clock_wide_layers Metal3-Metal5
 # where sign-off's reads 247 (limit 200): it counts less of the lower metals at the macro pins. The
 # grade repairs from 30% below the LEF's ratios.
 set antenna_margin 30
+set antenna_macro_pins {}
 
 # DETAILED ROUTE
 # The grade's tree puts more of its buffers among the clock gates, and with one free site beside each
