@@ -12,7 +12,7 @@ set clock_top_layer TopMetal1          ;# the core clock trunk only
 
 # SCAN
 set scan_chains 16
-set scan_flop_pattern sg13g2_sdfrbp*           ;# with Q_N (sdfrbp_N) and Q-only (sdfrbpq_N)
+set scan_flop_pattern sg13g2_sdf*              ;# sdfrbp_N, Q-only sdfrbpq_N, and the RTL's own sdfbbp_1
 set clock_gate_pattern sg13g2_slgcp_*
 
 # PINOUT
