@@ -3,19 +3,19 @@ yreka_sfr,bench_cycles_per_word,8
 yreka_sfr,bench_latency_cycles,36
 yreka_sfr,bench_window_end_ns,95975
 yreka_sfr,bench_window_start_ns,55975
-yreka_sfr,cell_area_um2,1.10369e+06
+yreka_sfr,cell_area_um2,1.10633e+06
 yreka_sfr,core_area_um2,3.98338e+06
 yreka_sfr,die_area_um2,7.40711e+06
-yreka_sfr,excepted_endpoints,23203
+yreka_sfr,excepted_endpoints,23246
 yreka_sfr,exceptions,17
-yreka_sfr,hold_slack_ns,0.03729
+yreka_sfr,hold_slack_ns,0.030459
 yreka_sfr,max_delays_ns,10
 yreka_sfr,period_ns,10
-yreka_sfr,power_mw,114.371
-yreka_sfr,setup_slack_ns,0.540635
-yreka_sfr,synth_cells,36092
+yreka_sfr,power_mw,113.782
+yreka_sfr,setup_slack_ns,0.488629
+yreka_sfr,synth_cells,37101
 yreka_sfr,timed_endpoints,112717
-yreka_sfr,wire_length_um,3.61178e+06
+yreka_sfr,wire_length_um,3.62234e+06
 yreka_sfr-quarantine_status,bench_cycles_per_word,8
 yreka_sfr-quarantine_status,bench_latency_cycles,36
 yreka_sfr-quarantine_status,bench_window_end_ns,95975
@@ -71,16 +71,16 @@ yreka_sfr_111mhz,bench_cycles_per_word,8
 yreka_sfr_111mhz,bench_latency_cycles,36
 yreka_sfr_111mhz,bench_window_end_ns,90895.5
 yreka_sfr_111mhz,bench_window_start_ns,54895.5
-yreka_sfr_111mhz,cell_area_um2,1.07396e+06
+yreka_sfr_111mhz,cell_area_um2,1.07929e+06
 yreka_sfr_111mhz,core_area_um2,3.98338e+06
 yreka_sfr_111mhz,die_area_um2,7.40711e+06
-yreka_sfr_111mhz,excepted_endpoints,23244
+yreka_sfr_111mhz,excepted_endpoints,23242
 yreka_sfr_111mhz,exceptions,17
-yreka_sfr_111mhz,hold_slack_ns,0.05815
+yreka_sfr_111mhz,hold_slack_ns,0.050676
 yreka_sfr_111mhz,max_delays_ns,9
 yreka_sfr_111mhz,period_ns,9
-yreka_sfr_111mhz,power_mw,125.682
-yreka_sfr_111mhz,setup_slack_ns,0.175476
-yreka_sfr_111mhz,synth_cells,36314
+yreka_sfr_111mhz,power_mw,126.529
+yreka_sfr_111mhz,setup_slack_ns,0.194762
+yreka_sfr_111mhz,synth_cells,36448
 yreka_sfr_111mhz,timed_endpoints,112323
-yreka_sfr_111mhz,wire_length_um,3.47054e+06
+yreka_sfr_111mhz,wire_length_um,3.62339e+06
