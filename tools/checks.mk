@@ -126,7 +126,10 @@ bist-netlist:
 # corner's minimum delays (the timer writes each corner's minimum and maximum, and no typical
 # value). The simulator annotates no two-state run, so this one runs in four states: the macros'
 # arrays start at zero (--x-initial 0) and the registers at X until the first reset. Timing checks
-# only report, and every row of the report outside the reset windows that the wrapper prints fails.
+# only report, and every row of the report outside the reset windows that the wrapper prints fails,
+# except setup and hold at a synchronizer's first stage. The bench's SPI clock keeps one phase to
+# the core clock, so where the request's edge falls in that flop's window it does so in every frame,
+# as an asynchronous input may; those rows are counted and listed apart.
 # The SDF is written under func.sdc, whose case analysis holds for the whole bench run, where
 # bist.sdc holds the BIST flag at 1, which the bench sets only for the March test. The timer writes
 # the same delays under both. The scan flops' SCD setup checks, which the Liberty applies only while
@@ -143,9 +146,13 @@ BIST_TIMED_WINDOWS := BEGIN { windows = 0 } \
   FNR == 1 { if ($$1 != "t" || NF != 8) unread++; next } \
   NF != 8 || $$1 !~ /^[0-9]+$$/ { unread++; next } \
   { held = 0; for (i = 0; i < windows; i++) if ($$1 + 0 >= start[i] && $$1 + 0 <= stop[i]) held = 1; \
-    if (held) { inside++; kinds[$$4 " " $$3]++ } else { outside++; if (outside <= 10) print "  outside: " $$0 } } \
-  END { printf "timing checks: %d violations, %d in %d reset windows, %d outside, %d rows unread\n", inside + outside, inside, windows, outside, unread; \
+    if (held) { inside++; kinds[$$4 " " $$3]++ } \
+    else if ($$2 ~ /_sync\.stage1\$$/ && ($$4 == "$$setup" || $$4 == "$$hold")) { first++; stages[$$4 " " $$2]++ } \
+    else { outside++; if (outside <= 10) print "  outside: " $$0 } } \
+  END { printf "timing checks: %d violations, %d in %d reset windows, %d at synchronizer first stages, %d outside, %d rows unread\n", \
+      inside + first + outside, inside, windows, first, outside, unread; \
     for (kind in kinds) printf "  in reset windows: %d %s\n", kinds[kind], kind; \
+    for (stage in stages) printf "  at a synchronizer first stage: %d %s\n", stages[stage], stage; \
     exit (unread > 0 || outside > 0 || windows == 0) }
 
 bist-timed:
