@@ -14,7 +14,7 @@ yreka_sfr,period_ns,10
 yreka_sfr,power_mw,113.782
 yreka_sfr,setup_slack_ns,0.488629
 yreka_sfr,synth_cells,37101
-yreka_sfr,timed_endpoints,112717
+yreka_sfr,timed_endpoints,119292
 yreka_sfr,wire_length_um,3.62234e+06
 yreka_sfr-quarantine_status,bench_cycles_per_word,8
 yreka_sfr-quarantine_status,bench_latency_cycles,36
@@ -82,5 +82,5 @@ yreka_sfr_111mhz,period_ns,9
 yreka_sfr_111mhz,power_mw,126.529
 yreka_sfr_111mhz,setup_slack_ns,0.194762
 yreka_sfr_111mhz,synth_cells,36448
-yreka_sfr_111mhz,timed_endpoints,112323
+yreka_sfr_111mhz,timed_endpoints,118879
 yreka_sfr_111mhz,wire_length_um,3.62339e+06
