@@ -22,7 +22,8 @@ are those of run Q1, the sign-off of the layout with spare cells and of the
 change on a clean checkout, with the project's checks on both layouts. The rows N1 to N6
 are defects that a simulation of the chip from its pins found after release
 1.4. Release 1.5 mends them in the RTL, and their results are those of run
-S15, the release sign-off of both layouts.
+S15, the release sign-off of both layouts. The rows N7 and N8 were found in
+release 1.5 and are mended in release 1.6, with the results of run S16.
 
 .. list-table::
    :header-rows: 1
@@ -471,10 +472,36 @@ S15, the release sign-off of both layouts.
        inside the macro's setup window before a write edge made that write
        undefined, possibly on another row.
      - medium
-     - The controls take no reset and follow the slot choice, which a
-       slot-enable register idles from the next edge in reset. rst_n_i then
-       changes them only at clock edges; a flop's own setup window stays.
+     - The controls take no reset, so rst_n_i changes them only at clock
+       edges. Their inputs are held off the reset by row N7.
      - the route unit's bench, which pulses the core reset at six points of
        the period in 24 macro accesses and fails on any pin change between
        clock edges (the earlier unit moved them 81 times); bench run
        table_reset checks the outcome at the pins (result: passed in S15)
+   * - release 1.6 finding N7
+     - The inputs of the table macro's control registers followed the slot
+       choice, which the core reset changed between clock edges. A reset
+       0.05 to 0.2 ns before the edge that took a write into them fell in
+       their setup window, so the macro could write a mix of the old and new
+       address and data into another row, with valid check bits.
+     - high
+     - The slot's access is registered once more in flops without reset, and
+       the controls' enables take it only while slot_enable is set, which the
+       core reset clears at once and holds over the next edge. An access that
+       a reset edge upset is never enabled, and a reset edge at the next edge
+       only decides whether an intact access goes ahead. A lookup is answered
+       from the cycle of the check, so its latency is unchanged.
+     - the route unit's bench, which lets the core reset fall 0.05 to 1.00 ns
+       before four edges around a register write and a scrub write-back and
+       fails where the macro's address or data would differ while a write can
+       be taken (the earlier unit at all 40 such edges); the chip bench for
+       latency and routing (result: passed in S16)
+   * - release 1.6 finding N8
+     - The SPI release flag (u_spi_release) was on no scan chain, although
+       scan is full with 16 chains.
+     - medium
+     - The scan stage joins the flops that the RTL instantiates as scan cells
+       to the scan enable, and the stitcher chains them with the rest.
+     - the scan-shift check, which first fails on any flop of the netlist
+       that is on no chain (it fails on S15's netlist, one flop off), then
+       shifts a pattern through every chain (result: passed in S16)

@@ -9,7 +9,7 @@ specified in the yreka-sfr interface, and the floorplan and its derivation in
 the yreka-sfr plan.
 
 Figures below name the run that gave them. The hand-off figures come from run
-S15, the release sign-off of both parts of release 1.5. The outline was fixed at
+S16, the release sign-off of both parts of release 1.6. The outline was fixed at
 RTL freeze.
 
 
@@ -309,9 +309,6 @@ spi_sck_i is not used, and the asynchronous resets come straight from rst_n_i.
   outputs change no earlier than that edge and are valid within 30 ns of it.
 - The 16 scan outputs show the last flops of their chains for as long as
   test_mode_i is 1. The other outputs keep their functional values.
-- One flop is on no chain: the SPI release flag (u_spi_release), which
-  rst_n_i clears and CS_N high sets. In test mode the SPI reset mux passes
-  rst_n_i alone, so the flag's output reaches nothing there.
 
 Scan enable qualifier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -331,30 +328,30 @@ to 150 cycles of scan_en_i high; release 1.1 fails it and release 1.2 passes.
 Chain i enters on link(i/4)_rxd_i[i%4] and leaves on link(i/4)_txd_o[i%4].
 Lengths and lockup latches below are from the scan stitch of the current
 layout. A lockup latch sits where a chain passes from one clock branch to the
-next and adds no shift cycle, so a full load or unload takes 721 shift cycles,
-28.8 us at 25 MHz. The order of the flops in each chain is that of the routed
+next and adds no shift cycle, so a full load or unload takes 723 shift cycles,
+28.9 us at 25 MHz. The order of the flops in each chain is that of the routed
 netlist among the hand-off views.
 
 =====  ==============  ========  ==============  ========  ======  ==============
 chain  scan in         pad       scan out        pad       flops   lockup latches
 =====  ==============  ========  ==============  ========  ======  ==============
-0      link0_rxd_i[0]  south 22  link0_txd_o[0]  south 3   721     2
-1      link0_rxd_i[1]  south 21  link0_txd_o[1]  south 4   721     1
-2      link0_rxd_i[2]  south 20  link0_txd_o[2]  south 5   721     2
-3      link0_rxd_i[3]  south 19  link0_txd_o[3]  south 6   720     1
-4      link1_rxd_i[0]  east 11   link1_txd_o[0]  east 14   721     1
-5      link1_rxd_i[1]  east 10   link1_txd_o[1]  east 15   721     2
-6      link1_rxd_i[2]  east 9    link1_txd_o[2]  east 16   721     2
-7      link1_rxd_i[3]  east 8    link1_txd_o[3]  east 17   720     2
-8      link2_rxd_i[0]  north 22  link2_txd_o[0]  north 3   721     2
-9      link2_rxd_i[1]  north 21  link2_txd_o[1]  north 4   721     1
-10     link2_rxd_i[2]  north 20  link2_txd_o[2]  north 5   721     3
-11     link2_rxd_i[3]  north 19  link2_txd_o[3]  north 6   720     2
-12     link3_rxd_i[0]  west 11   link3_txd_o[0]  west 14   721     0
-13     link3_rxd_i[1]  west 10   link3_txd_o[1]  west 15   721     1
-14     link3_rxd_i[2]  west 9    link3_txd_o[2]  west 16   721     3
-15     link3_rxd_i[3]  west 8    link3_txd_o[3]  west 17   720     2
-total                                                      11,532  27
+0      link0_rxd_i[0]  south 22  link0_txd_o[0]  south 3   722     2
+1      link0_rxd_i[1]  south 21  link0_txd_o[1]  south 4   722     2
+2      link0_rxd_i[2]  south 20  link0_txd_o[2]  south 5   722     2
+3      link0_rxd_i[3]  south 19  link0_txd_o[3]  south 6   722     2
+4      link1_rxd_i[0]  east 11   link1_txd_o[0]  east 14   723     3
+5      link1_rxd_i[1]  east 10   link1_txd_o[1]  east 15   722     2
+6      link1_rxd_i[2]  east 9    link1_txd_o[2]  east 16   722     3
+7      link1_rxd_i[3]  east 8    link1_txd_o[3]  east 17   722     2
+8      link2_rxd_i[0]  north 22  link2_txd_o[0]  north 3   722     2
+9      link2_rxd_i[1]  north 21  link2_txd_o[1]  north 4   722     2
+10     link2_rxd_i[2]  north 20  link2_txd_o[2]  north 5   722     4
+11     link2_rxd_i[3]  north 19  link2_txd_o[3]  north 6   722     3
+12     link3_rxd_i[0]  west 11   link3_txd_o[0]  west 14   723     1
+13     link3_rxd_i[1]  west 10   link3_txd_o[1]  west 15   722     0
+14     link3_rxd_i[2]  west 9    link3_txd_o[2]  west 16   722     0
+15     link3_rxd_i[3]  west 8    link3_txd_o[3]  west 17   722     2
+total                                                      11,554  32
 =====  ==============  ========  ==============  ========  ======  ==============
 
 Memory BIST
@@ -474,20 +471,20 @@ Sign-off figures
 
 The IR, electromigration and clock limits are those of the yreka-sfr plan
 (sections Power grid and Clock structure). The figures are those of the 100 MHz
-layout of release 1.5 in run S15 (its layout is S14's byte for byte).
+layout of release 1.6 in run S16.
 
 =============================================  ================================  ==========
 figure                                         limit                             value
 =============================================  ================================  ==========
-setup slack, worst over modes and corners      0 ns or more                      +0.541 ns
-hold slack, worst over modes and corners       0 ns or more                      +0.037 ns
-clk_core insertion, clk_core_i to every sink   3.5 ns                            2.627 ns
+setup slack, worst over modes and corners      0 ns or more                      +0.489 ns
+hold slack, worst over modes and corners       0 ns or more                      +0.030 ns
+clk_core insertion, clk_core_i to every sink   3.5 ns                            2.765 ns
 clk_core skew                                  0.6 ns                            0.587 ns
-power at the peak workload, typical corner     none                              114.37 mW
-static IR drop, VDD, at 1.25 times             24 mV (2%)                        4.64 mV
-static IR drop, VSS, at 1.25 times             24 mV (2%)                        4.53 mV
-worst supply EM share, VDD                     35% of the LEF's DC limit         70%
-worst supply EM share, VSS                     35% of the LEF's DC limit         91%
+power at the peak workload, typical corner     none                              113.78 mW
+static IR drop, VDD, at 1.25 times             24 mV (2%)                        5.69 mV
+static IR drop, VSS, at 1.25 times             24 mV (2%)                        4.20 mV
+worst supply EM share, VDD                     35% of the LEF's DC limit         69%
+worst supply EM share, VSS                     35% of the LEF's DC limit         83%
 DRC                                            0 violations                      0
 LVS                                            netlists match                    match
 antenna                                        0 violations                      0
@@ -498,9 +495,9 @@ IR drop and electromigration
 ----------------------------
 
 The tables below are from run S9 (commit ``6f5c399``), on release 1.2's ECO layout, at the
-peak workload's measuring window, typical corner. Release 1.5's 100 MHz layout, on the same grid,
-reads 0.39% (VDD) and 0.38% (VSS) at 1.25 times and 70% and 91% of the EM budget in run S15, the
-91% on a Metal1 VSS rail east of bank 3 at (2358, 1384) um. The
+peak workload's measuring window, typical corner. Release 1.6's 100 MHz layout, on the same grid,
+reads 0.47% (VDD) and 0.35% (VSS) at 1.25 times and 69% and 83% of the EM budget in run S16, the
+83% on a Metal1 VSS rail east of bank 3 at (2358, 1368) um. The
 static drop is against ideal supplies at the five pads of each net, with the pads' own current
 left out. The worst share of each layer's EM budget (35% of the technology LEF's DC limit) comes
 from the project's EM script on sign-off's current files.
@@ -544,7 +541,7 @@ Hand-off views
 --------------
 
 The Makefile builds these views of ``yreka_sfr`` (target ``views``) from the
-100 MHz layout of release 1.5 (``build/final``) into ``build/views``, and the
+100 MHz layout of release 1.6 (``build/final``) into ``build/views``, and the
 111 MHz grade's from ``build/grade_111mhz/final`` into ``build/views_111mhz``.
 
 =============  ===================================================================
@@ -630,11 +627,12 @@ spare flop put into service adds no clock sink and keeps full scan.
 Open items
 ----------
 
-- The worst hold slack of the 100 MHz part is +0.037 ns, from port 2's tx_out
-  register to its boundary register at the fast corner. A later change near
-  it should be timed on sign-off's parasitics.
+- The worst hold slack of the 100 MHz part is +0.030 ns, from port 1's tx_out
+  register to its boundary register at the typical corner. A later
+  change near it should be timed on sign-off's parasitics.
 - The kit's extra DRC rules are left out of a release sign-off at this size.
   Run D6 ran them on both GDS of release 1.5 (S15's) and found no marker
   outside the kit's pad cells, as D1, D2 and D4 did on releases 1.2 to 1.4.
+  They have not been run on release 1.6's GDS.
 - The I/O supply figure above is an estimate from C x V^2 x f, not a sign-off
   result.

@@ -633,8 +633,9 @@ between them with a level handshake:
   whose CS_N rises before that edge is not done.
   The request passes a two-flop synchronizer into clk_core.
 - The core does the access once, on the rising edge of the request, and raises
-  an acknowledge. The answer comes within 8 core cycles of the synchronized
-  request. A write takes effect within 16 core cycles of edge 32.
+  an acknowledge. The answer comes within 4 core cycles of the synchronized
+  request, or within 16 for TABLE_DATA, which waits for a slot of the routing
+  table. A write takes effect within 16 core cycles of edge 32.
 - The acknowledge is synchronized back into the SPI clock. Read data is loaded
   into the shift register at edge 16 only if the synchronized acknowledge is
   set, otherwise zeros are loaded and the status is 0x00. The status of a write
@@ -838,7 +839,7 @@ Where requests meet
      - outcome
    * - A lookup and an SPI table access want the same lookup slot.
      - The lookup takes the slot. The SPI access takes the next free slot and
-       is answered within 8 core cycles, so the order is free for the user.
+       is answered within 16 core cycles, so the order is free for the user.
    * - A lookup falls in the cycle of a table write to the same entry.
      - The lookup reads the old entry.
    * - An SPI access, a scrub write-back and a scrub read wait for one free

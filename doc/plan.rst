@@ -122,7 +122,9 @@ where slot[1:0] equals i, so every input has a lookup slot every four cycles. A
 slot whose input has no request is free and is used, in this order, by a pending
 SPI table access, a scrub write-back and a scrub read. With one-word packets at
 line rate each input asks for one lookup every eight cycles, so at least half
-of the slots are free and an SPI access is answered within 8 core cycles.
+of the slots are free. A TABLE_DATA access then waits at most 4 cycles for a
+slot, and its answer reaches the SPI logic at most 16 core cycles after the
+synchronized request (12 with a free slot).
 
 
 Latency
@@ -155,9 +157,9 @@ total at the pins, against 44                   34
 The 10 spare cycles are for registers that timing closure adds. The route and
 policer decisions are due before the first word leaves the FIFO. The destination
 reaches the core with N-char 0, and the lookup takes at most 3 cycles waiting
-for its slot, 1 for the macro read and capture, 1 for the check and 1 for the
-choice. That is 6 cycles, against the 8 that pass before the first word reaches
-the encoder. The source arrives one N-char (2 cycles) later and its checks take
+for its slot, 1 in the issue registers, 1 for the macro read and capture, and 1
+for the check and the choice together. That is 6 cycles, against the 8 that
+pass before the first word reaches the encoder. The source arrives one N-char (2 cycles) later and its checks take
 3 cycles. No packet is written before its route is known.
 
 
@@ -1097,9 +1099,7 @@ and lays out both parts again from it:
   in ``sfr_clkrst`` (u_spi_release, sg13g2_sdfbbp_1, whose Q feeds its D) is
   cleared by rst_n_i and set by CS_N high at its asynchronous pins, so the SPI
   logic still leaves reset only as CS_N falls, while SCK is stopped, and no
-  signal crosses into or out of clk_core. Test mode holds the set off. The
-  flag is not on a scan chain: in test mode the SPI reset mux passes rst_n_i
-  alone, so the flag's output reaches nothing there.
+  signal crosses into or out of clk_core. Test mode holds the set off.
 - The BIST_DROPS word phase restarts at LINK_UP and LINK_DOWN, and a counter
   holds the words that wait for the port's count slot (``sfr_port_rx``).
 - A scrub write-back pending when BIST starts is dropped, and the table macro's
@@ -1124,3 +1124,33 @@ current to the mesh (92% of the EM budget on one of them).
 Release 1.2's ECO and release 1.4's metal-only change are no longer built. Their
 scripts and patches stay in ``eco/``, with their make rules in ``tools/`` and
 their sign-off configurations in ``signoff/``, and run at commit ``0d03930``.
+
+
+Release 1.6: table controls under reset and full scan
+-----------------------------------------------------
+
+Release 1.6 is a new layout of both parts from RTL with two more mends (design
+review, rows N7 and N8):
+
+- The route unit registers each slot's access (operation, address and entry)
+  once more in flops without reset, the issue registers, ahead of the table
+  macro's control registers. The controls' enables take the issued operation
+  only while slot_enable is set. The core reset clears slot_enable at once and
+  holds it over the next edge, so a reset edge that upsets the issue
+  registers never lets their contents reach the macro, and one at the next
+  edge only decides whether an intact access goes ahead, since the address and
+  data come from the issue registers alone. Every table access takes one more
+  cycle from its slot to the macro. A lookup is answered from the cycle of the
+  check, where the output choice now sits, 4 edges after the issue registers
+  take it, which the latency budget above counts. Register reads, the ECC counters
+  and the scrubber's write-back decision keep their own stage after the check.
+- The scan stage joins the flops that the RTL instantiates as scan cells
+  (``scan_flop_kept``, the SPI release flag) to the scan enable, and the
+  stitcher chains them by location with the rest. In test mode the flag's set
+  is held off, its reset is rst_n_i and its clock clk_core.
+
+The 100 MHz layout also gets one antenna diode beside A_ADDR[2] of bank 2's
+1024x16 macro after routing (``antenna_macro_pins``). Sign-off counts about 160
+of the 200 allowed in Metal2 at such an input, where the router's own check
+counts almost none, so the flow's repair did not see that net.
+

@@ -2,16 +2,19 @@ Release notes
 =============
 
 yreka-sfr is released as layouts of one RTL, pinout and outline. From release 1.5 both parts are
-new layouts of RTL that carries the scan-enable qualifier, STATUS[11] and six defect mends; the
+new layouts of RTL that carries the scan-enable qualifier, STATUS[11] and the defect mends; the
 100 MHz layout keeps its spare cells. Every run named below has its record in the table of runs
 (``runs/runs.rst``).
 
 =======  ============================================  ========================  ========================
 release  change                                        layout                    signed off in
 =======  ============================================  ========================  ========================
-1.5      six RTL defects mended (receive drops, runt   ``build/final``,          S15 (``a49dcf2`` and
-         routing, SPI after a reset, BIST_DROPS,       ``build/grade_``          ``feba558``), both
-         scrub write-back, table controls); new        ``111mhz``                parts
+1.6      routing table controls held off the reset,    ``build/final``,          S16 (``2a1dabb``),
+         SPI release flag on a scan chain; new         ``build/grade_``          both parts
+         layouts of both parts                         ``111mhz``
+1.5      six RTL defects mended (receive drops, runt   no longer kept            S15 (``a49dcf2`` and
+         routing, SPI after a reset, BIST_DROPS,                                 ``feba558``), both
+         scrub write-back, table controls); new                                  parts
          layouts of both parts
 1.4      a 100 MHz layout with spare cells (the        ``build/spares``,         Q1 (``6bc750d``), base
          base), and STATUS[11] made of its spare       ``build/quarantine_``     and change; S12
@@ -25,6 +28,63 @@ release  change                                        layout                   
                                                                                  S11
 1.0      first layout to pass the release bars         no longer kept            S7 (``e03ccd1``)
 =======  ============================================  ========================  ========================
+
+Release 1.6: table controls under reset and full scan
+-----------------------------------------------------
+
+Release 1.5 left two faults in the RTL that both parts share (the design review, rows N7 and N8):
+
+- a reset edge just before the edge that took a table write into the macro's control registers
+  could change their inputs inside the setup window, so the macro could write a mix of two
+  addresses and two entries into another row;
+- the SPI release flag was on no scan chain.
+
+Release 1.6 registers each table access once more in flops without reset, which reach the
+macro's controls only while the core reset has not cleared slot_enable, and answers a lookup
+from the cycle of the check, so its latency is unchanged (the yreka-sfr plan, section Release
+1.6). The scan stage puts the flag on a chain. Both parts are laid out again from this RTL, in
+``build/final`` and ``build/grade_111mhz``. The ECO stage puts a diode beside one input of a
+1024x16 macro in the 100 MHz part, whose antenna ratio sign-off reads higher than the router's
+own check.
+
+Runs L13 to S16
+~~~~~~~~~~~~~~~
+
+Run S16 signed off both parts with the release bars in clean checkouts with an empty home folder,
+one after the other (the table of runs, section Release 1.6). The grade ran ``make signoff-grade``
+at commit ``f2720d3``. The 100 MHz part was built and checked by ``make signoff-100mhz`` at commit
+``2a1dabb``, where sign-off failed only its record check, on a timed-endpoint count that the
+earlier ``--record`` run had left out, and was signed off again on the same layout once the
+figure was renewed. Excerpts are in ``runs/s16_signoff.txt``.
+
+- The 100 MHz part: SIGNOFF PASS with the release bars, 31 checks passed (gate simulation 24 of
+  24, faults 6 of 6, record 19 of 19), and every project check passed, the timed BIST among them
+  with its reports at the SPI request synchronizer's first stage counted apart.
+- The 111 MHz grade: SIGNOFF PASS with the release bars, 31 checks passed (gate simulation 24
+  of 24, faults 6 of 6, record 19 of 19), and every project check passed.
+
+=================================  ==================  ==================  ==================  ==================
+figure                             100 MHz part        100 MHz part        111 MHz grade       111 MHz grade
+                                   (S15)               (S16)               (S15)               (S16)
+=================================  ==================  ==================  ==================  ==================
+setup, func, slow corner           +0.541 ns           +0.489 ns           +0.175 ns           +0.195 ns
+setup, scan, slow corner           +6.078 ns           +6.322 ns           +2.842 ns           +3.271 ns
+hold, worst mode and corner        +0.037 ns           +0.030 ns           +0.058 ns           +0.051 ns
+core clock insertion, skew         2.627, 0.587 ns     2.765, 0.587 ns     2.571, 0.408 ns     2.832, 0.434 ns
+macro clock-pin slew, slow         0.152 ns            0.132 ns            0.134 ns            0.128 ns
+synthesized cells                  36,092              37,101              36,314              36,448
+flops on the 16 chains             11,532 of 11,533    11,554 of 11,554    11,430 of 11,431    11,452 of 11,452
+power, peak workload, typical      114.37 mW           113.78 mW           125.68 mW           126.53 mW
+static IR at 1.25x, VDD and VSS    0.39%, 0.38%        0.47%, 0.35%        0.42%, 0.35%        0.42%, 0.37%
+supply EM, VDD and VSS             70%, 91%            69%, 83%            77%, 80%            81%, 83%
+=================================  ==================  ==================  ==================  ==================
+
+.. image:: images/yreka_sfr_111mhz.png
+   :width: 400
+   :alt: 111 MHz grade: the same pad ring, outline and macro places, its own cells and tree
+
+The picture is the grade's routed layout of run S16, reduced from the layout's own image.
+
 
 Release 1.5: six RTL defects and new layouts
 --------------------------------------------
@@ -108,11 +168,6 @@ static IR at 1.25x, VDD and VSS    0.40%, 0.34%        0.39%, 0.38%        0.41%
 supply EM, VDD and VSS             73%, 78%            70%, 91%            83%, 92%            77%, 80%
 =================================  ==================  ==================  ==================  ==================
 
-.. image:: images/yreka_sfr_111mhz.png
-   :width: 400
-   :alt: 111 MHz grade: the same pad ring, outline and macro places, its own cells and tree
-
-The picture is the grade's routed layout of run S15, reduced from the layout's own image.
 
 Release 1.4: spare cells and a metal-only change
 ------------------------------------------------
